@@ -1,0 +1,719 @@
+=========================
+Abancay-SDM specification
+=========================
+
+------------
+1 Design
+------------
+
+Abancay-SDM is the multi-DCI PDSCH overlap resolver and dual-codeword soft
+demapper of an NR handset modem. It is hardened as one ASAP7 macro that runs at
+1.125 GHz (889 ps), and the modem contains two instances, one per carrier group.
+
+Two TRPs schedule PDSCH with separate DCIs. Every resource element arrives as
+four antenna samples with a symbol and subcarrier tag. The block reads the
+allocation bitmaps of both TRPs, applies the DMRS, PTRS and CSI-RS masks held in
+registers, and classes the element as unscheduled, single-source or
+overlapped. A single-source element takes one MMSE weight row of its TRP. An
+overlapped element takes the joint rows of both layer groups on two consecutive
+cycles. Four complex multiply-accumulate lanes apply one four-antenna row per
+cycle. The result is scaled, demapped to 6-bit max-log LLRs (QPSK to 256QAM)
+and packed per TRP into 64-bit codeword words. Two LLR streams carry the words
+to the LDPC front end.
+
+The block is one flat level named sdm, whose top module is sdm. It is sized
+for about 50,000 placed cells and ten SRAMs. A partition edge would cut the
+weight-row broadcast from the weight banks into the lanes, so the block is not
+split.
+
+------------
+2 Interfaces
+------------
+
+Every port belongs to one of the interfaces below. The external delay applies
+to inputs and outputs alike, ready included, and is counted from the mean clock
+arrival at the block's registers. The Abancay-SDM interface, section 1, lists
+every port.
+
++---------------------+----------------------+--------------+---------+--------------------+
+| Interface           | Prefix               | Edge         | Clock   | External delay     |
++=====================+======================+==============+=========+====================+
+| Samples             | ``smp_``             | west         | clk     | 400 ps             |
++---------------------+----------------------+--------------+---------+--------------------+
+| Table load          | ``tbl_``             | west         | clk     | 445 ps             |
++---------------------+----------------------+--------------+---------+--------------------+
+| LLR streams 0 and 1 | ``llr0_``, ``llr1_`` | east         | clk     | 355 ps             |
++---------------------+----------------------+--------------+---------+--------------------+
+| Register port       | ``cfg_``             | south        | cfg_clk | 2.5 ns             |
++---------------------+----------------------+--------------+---------+--------------------+
+| Scan                | ``scan_``            | south        | both    | 5 ns in shift      |
++---------------------+----------------------+--------------+---------+--------------------+
+| Clock and reset     | clk, rst_n           | west, middle |         | asynchronous reset |
++---------------------+----------------------+--------------+---------+--------------------+
+| Clock and reset     | cfg_clk, cfg_rst_n   | south        |         | asynchronous reset |
++---------------------+----------------------+--------------+---------+--------------------+
+
+The sample and table ports and both LLR streams use valid and ready, with a
+transfer at every rising clk edge at which both are high. The register port is
+a four-phase request and acknowledge handshake on cfg_clk.
+
+----------------------------
+3 Clocks, resets and modes
+----------------------------
+
+The block has two clocks, which are asynchronous to each other.
+
++---------+--------------------+-------------------------------------------------------------------+
+| Clock   | Period             | Domain                                                            |
++=========+====================+===================================================================+
+| clk     | 889 ps (1.125 GHz) | Everything except the register port's acknowledge side            |
++---------+--------------------+-------------------------------------------------------------------+
+| cfg_clk | 5 ns (200 MHz)     | Request register, acknowledge synchronizer, read-data capture     |
+|         |                    | register, reset coupling                                          |
++---------+--------------------+-------------------------------------------------------------------+
+
+The configuration registers live in the clk domain. The cfg_clk domain holds
+the request register, the acknowledge synchronizer, the read-data capture
+register and the reset-coupling flops of the register-port bridge.
+
+Both reset inputs are asynchronous and active low. Each passes through a
+two-flop synchronizer of plain flops clocked by its own clock. The synchronized
+reset is active high and is asserted two edges after the input falls and
+released two edges after it rises. Every other flop resets synchronously from
+the synchronized reset of its domain. No flop has an asynchronous set or
+reset, because the kit's scan flops have none. A reset must be held for at
+least 3 cycles of its own clock, with that clock running.
+
+While a domain is in reset, no port of that domain accepts a transfer.
+smp_ready, tbl_ready, llr0_valid and llr1_valid are ANDed with the inverse of
+the clk domain's synchronized reset, and cfg_ack with that of the cfg_clk
+domain. Every clock-gate enable is ORed with its domain's synchronized reset,
+so the reset reaches every gated flop. A clk reset empties the pipeline, the
+codeword rings and the output queues, returns every register to its default and
+clears the sticky status. SRAM contents are kept. The outcome of a reset of
+each domain alone is given in the Abancay-SDM interface, section 8.
+
+The block has two modes.
+
++-------+----------------------------------+----------------------------------+---------+
+| Mode  | clk                              | cfg_clk                          | scan_en |
++=======+==================================+==================================+=========+
+| func  | 889 ps                           | 5 ns                             | 0       |
++-------+----------------------------------+----------------------------------+---------+
+| shift | 10 ns (100 MHz, from the tester) | 10 ns (100 MHz, from the tester) | 1       |
++-------+----------------------------------+----------------------------------+---------+
+
+------------------------------
+4 Element classification
+------------------------------
+
+The resolver classes each element from its tags, the bitmaps and the masks.
+For an element with symbol s (0 to 13), slot parity p, RB r (0 to 272) and
+subcarrier k (0 to 11), and for TRP t:
+
+::
+
+    range_error = (r > 272) or (k > 11) or (s > 13)
+
+    bitmap_t    = bit r[5:0] of bitmap t, row {p, s[3:0], r[8:6]}
+
+    ptrs_hit_t  = PTRS_t.symbol[s]
+                  and (r mod 2^P_t) == (PTRS_t.offset mod 2^P_t)
+                  and k == PTRS_t.re                  (P_t = PTRS_t.period code)
+
+    masked_t    = (DMRS_t.symbol[s] and DMRS_t.re[k])
+                  or ptrs_hit_t
+                  or (CSI0.symbol[s] and CSI0.re[k])
+                  or (CSI1.symbol[s] and CSI1.re[k])
+
+    scheduled_t = CTRL.trp_enable[t] and bitmap_t and not masked_t
+                  and not range_error
+
+The class follows from the two scheduled terms.
+
++-------------+-------------+--------------------+--------------+----------------------------------+
+| scheduled_0 | scheduled_1 | Class              | Weight rows  | Layers                           |
++=============+=============+====================+==============+==================================+
+| 0           | 0           | unscheduled        | none         | none, dropped at the issue       |
+|             |             |                    |              | register                         |
++-------------+-------------+--------------------+--------------+----------------------------------+
+| 1           | 0           | single-source TRP0 | bank 0       | one, TRP0                        |
++-------------+-------------+--------------------+--------------+----------------------------------+
+| 0           | 1           | single-source TRP1 | bank 1       | one, TRP1                        |
++-------------+-------------+--------------------+--------------+----------------------------------+
+| 1           | 1           | overlapped         | bank 2, then | TRP0 layer, TRP1 layer one cycle |
+|             |             |                    | bank 3       | later                            |
++-------------+-------------+--------------------+--------------+----------------------------------+
+
+Every bank is addressed by the precoding group r / 2 (r >> 1, 0 to 136). A tag
+out of range retires the element as unscheduled and sets STATUS.tag_range.
+
+---------------------------------
+5 Number formats and arithmetic
+---------------------------------
+
+All values are two's complement unless stated, and the arithmetic is bit-exact
+to the reference model. A weight row holds four complex weights and a scale.
+
++----------------------------------+-------------------+--------------------+
+| Field                            | Bits              | Format             |
++==================================+===================+====================+
+| Weight a, real part (a = 0 to 3) | [20a+9 : 20a]     | signed 10 bit      |
++----------------------------------+-------------------+--------------------+
+| Weight a, imaginary part         | [20a+19 : 20a+10] | signed 10 bit      |
++----------------------------------+-------------------+--------------------+
+| scale                            | [91:80]           | unsigned 12 bit    |
++----------------------------------+-------------------+--------------------+
+| unused                           | [127:92]          | stored and ignored |
++----------------------------------+-------------------+--------------------+
+
+The samples are signed 12 bit, antenna a at smp_iq[24a+11 : 24a] (I) and
+smp_iq[24a+23 : 24a+12] (Q). Each layer passes through the steps below.
+Rounding is half up, by adding half of the dropped range before an arithmetic
+right shift, and sat(n) clamps to the n-bit signed range.
+
++-------------+----------------------------------+---------------+---------------------------------+
+| Step        | Operation                        | Width         | Rounding and saturation         |
++=============+==================================+===============+=================================+
+| Products    | ``pr_a = wr_a*xr_a - wi_a*xi_a`` | 22-bit        | exact                           |
+|             | and ``pi_a = wr_a*xi_a +         | products,     |                                 |
+|             | wi_a*xr_a`` for each antenna a   | 23-bit sums   |                                 |
++-------------+----------------------------------+---------------+---------------------------------+
+| Lane sum    | ``Sr = pr_0 + pr_1 + pr_2 +      | 25 bit        | exact                           |
+|             | pr_3``, likewise Si              |               |                                 |
++-------------+----------------------------------+---------------+---------------------------------+
+| Lane output | ``yr = sat16((Sr + 64) >>> 7)``, | 16 bit        | round at bit 7, saturate to     |
+|             | likewise yi                      |               | [-32768, 32767]                 |
++-------------+----------------------------------+---------------+---------------------------------+
+| Scale       | ``zr = sat12((yr*scale + 512)    | 28-bit        | round at bit 10, saturate to    |
+|             | >>> 10)``, likewise zi, scale    | product,      | [-2048, 2047]                   |
+|             | unsigned                         | 12-bit result |                                 |
++-------------+----------------------------------+---------------+---------------------------------+
+| Demap       | metrics f_i of zr and zi         | 14 bit        | exact, abs(-2048) is 2048       |
+|             | (section 6)                      |               |                                 |
++-------------+----------------------------------+---------------+---------------------------------+
+| LLR         | ``L = clip((f + 8) >>> 4)``      | 6 bit         | round at bit 4, clip to [-31,   |
+|             |                                  |               | 31]                             |
++-------------+----------------------------------+---------------+---------------------------------+
+
+The three rounding points are therefore the 16-bit lane output, the 12-bit
+scaled symbol and the 6-bit LLR. The lane operand registers are clock gated for
+unscheduled elements, which isolates the multiplier inputs without adding logic
+to their paths (Clock gating and operand isolation, section 3.5).
+
+------------------
+6 Demapper
+------------------
+
+The demapper inverts the Gray modulation mapping of TS 38.211 section 5.1. In
+that mapping the real part of a 256QAM symbol is
+
+::
+
+    (1 - 2 b(0)) [8 - (1 - 2 b(2)) [4 - (1 - 2 b(4)) [2 - (1 - 2 b(6))]]]
+
+and the imaginary part has the same form in b(1), b(3), b(5) and b(7), with
+the normalization 1/sqrt(170). QPSK, 16QAM and 64QAM are the shorter forms of
+the same nesting. Bit b(2i) therefore follows the real part alone and b(2i+1)
+the imaginary part alone.
+
+In z units the constellation step is A = 64, so the points sit at odd
+multiples of 64. The max-log LLR of each bit is taken in its simplified
+piecewise-linear form, for a component value x:
+
+::
+
+    f0(x) = x                                            every order
+
+    16QAM    f1(x) = 128 - abs(x)
+
+    64QAM    f1(x) = 256 - abs(x)
+             f2(x) = 128 - abs(abs(x) - 256)
+
+    256QAM   f1(x) = 512 - abs(x)
+             f2(x) = 256 - abs(abs(x) - 512)
+             f3(x) = 128 - abs(abs(abs(x) - 512) - 256)
+
+    b(2i) = f_i(zr)     b(2i+1) = f_i(zi)     i = 0 .. Qm/2 - 1
+
+A positive LLR means that bit 0 is the more likely (LLR = ln P(b=0) / P(b=1)).
+Each metric is rounded and clipped to 6 bits as in the LLR step of section 5. A
+layer symbol carries Qm LLRs in a 48-bit vector, with LLR k (for bit b(k)) in
+bits [6k+5 : 6k]. The LLRs beyond Qm are 0.
+
+-------------------------
+7 Codewords and packing
+-------------------------
+
+Each TRP has its own codeword stream. The codeword length N in LLRs and the
+modulation order Qm are taken from CW_CFG_t by the codeword sequencer at the
+codeword's first layer symbol, and hold until the codeword ends. A codeword
+ends with the layer symbol that brings its LLR count to N. Because N is a
+multiple of Qm, no symbol straddles two codewords.
+
+LLR n of a codeword occupies codeword bits [6n+5 : 6n]. Word j of the codeword
+is bits [64j+63 : 64j], so stream bit 64j is bit 0 of word j. A codeword of N
+LLRs takes ceil(6N / 64) words. The last word is padded with zeros and carries
+llrN_last, and the next codeword starts on a new word. Words of TRP0 leave on
+llr0, those of TRP1 on llr1, each in order and exactly once.
+
+Every layer symbol carries its slot parity. When the first layer symbol of
+TRP t in a new slot parity finds TRP t's codeword open (LLR count not 0), the
+open codeword is closed. Its partial word is sent zero padded and marked last,
+STATUS.cw_closed_t is set, and the new symbol starts a new codeword on the next
+word with CW_CFG_t taken anew. If the open codeword's bits ended exactly on a
+word boundary, one all-zero word marked last is sent.
+
+------------------
+8 Registers
+------------------
+
+The registers are 32 bits wide, live in the clk domain and are addressed by
+register number on cfg_addr. The map is summarized below, and the Abancay-SDM
+interface, section 5, gives every field and access rule.
+
++------------+------------------+----------------------------------+-----------------+-------------+
+| Number     | Name             | Contents                         | Reset           | Access      |
++============+==================+==================================+=================+=============+
+| 0x00       | CTRL             | TRP enables [1:0]                | 0               | RW          |
++------------+------------------+----------------------------------+-----------------+-------------+
+| 0x01       | STATUS           | sticky error bits [5:0]          | 0               | W1C         |
++------------+------------------+----------------------------------+-----------------+-------------+
+| 0x02, 0x03 | CSI0, CSI1       | symbol mask, RE pattern          | 0               | RW          |
++------------+------------------+----------------------------------+-----------------+-------------+
+| 0x10, 0x18 | CW_CFG0, CW_CFG1 | codeword length, modulation code | length 64, QPSK | RW, checked |
++------------+------------------+----------------------------------+-----------------+-------------+
+| 0x11, 0x19 | DMRS0, DMRS1     | symbol mask, RE pattern          | 0               | RW          |
++------------+------------------+----------------------------------+-----------------+-------------+
+| 0x12, 0x1A | PTRS0, PTRS1     | symbol mask, RE, RB period, RB   | 0               | RW          |
+|            |                  | offset                           |                 |             |
++------------+------------------+----------------------------------+-----------------+-------------+
+
+A CW_CFG write is accepted only if the length is at least 64 and a multiple of
+Qm. Otherwise the register keeps its value and STATUS.cw_reject_t is set.
+Modulation order and length share one register so that a codeword always
+starts with a valid pair. A register write applies to every element captured
+after its acknowledge.
+
+------------------------
+9 Pipeline and latency
+------------------------
+
+The pipeline is fixed from the sample port register to the codeword write.
+Edges are counted from the edge that captures the element (edge 0).
+
++------+--------------------------------------------------------------------+----------------------+
+| Edge | Register                                                           | Unit                 |
++======+====================================================================+======================+
+| 0    | Sample port register. Both bitmaps read at {parity, symbol, RB /   | resolver             |
+|      | 64}, address straight from smp_sym and smp_sc                      |                      |
++------+--------------------------------------------------------------------+----------------------+
+| 1    | Issue register: class, group, parity, samples                      | resolver             |
++------+--------------------------------------------------------------------+----------------------+
+| 2    | Weight banks read, address from the issue register. Layer          | weight_fetch,        |
+|      | register: one layer per cycle with TRP, Qm, codeword flags,        | resolver             |
+|      | samples                                                            |                      |
++------+--------------------------------------------------------------------+----------------------+
+| 3    | Weight register (row and scale, the second row held for the TRP1   | weight_fetch,        |
+|      | layer), detector input register                                    | detector             |
++------+--------------------------------------------------------------------+----------------------+
+| 4    | A1: the 16 real products                                           | detector             |
++------+--------------------------------------------------------------------+----------------------+
+| 5    | A2: complex sums, lane sum, round and sat16                        | detector             |
++------+--------------------------------------------------------------------+----------------------+
+| 6    | A3: scale product, round and sat12                                 | scaler               |
++------+--------------------------------------------------------------------+----------------------+
+| 7    | A4: demap, round and clip to the 48-bit LLR vector                 | demapper             |
++------+--------------------------------------------------------------------+----------------------+
+| 8    | Writer align: bit position and 128-bit window                      | cw_writer            |
++------+--------------------------------------------------------------------+----------------------+
+| 9    | Writer read of the old word, when it is in the ring and not in     | cw_writer            |
+|      | flight                                                             |                      |
++------+--------------------------------------------------------------------+----------------------+
+| 10   | Merge and ring write. Direct push into the output queue            | cw_writer, cw_reader |
++------+--------------------------------------------------------------------+----------------------+
+
+The capture-to-write latency is 10 cycles for the first (TRP0 or only) layer
+of every element, against a limit of 17, and the TRP1 layer of an overlapped
+element follows one cycle later. An assertion in the RTL checks this. A word
+that goes straight into the output queue is visible on llrN_data from the
+cycle after its write edge. The arithmetic is about 2.3 ns of logic at SS, so
+it takes the four stages A1 to A4, and a fifth only if placed wires need it.
+The table is revised after placed timing and never exceeds 17 cycles.
+
+------------------------------------
+10 Memories and port priorities
+------------------------------------
+
+The ten SRAMs are the kit's fakeram macros, with one read-write port and no
+write mask. Read data appears 218 ps after the clock edge in the typical-only
+view and is not held in a cycle without access, so it is used or registered
+in the cycle after the access.
+
++-----------------+-------+--------------+--------------------------------------+------------------+
+| Macro           | Count | Size (um)    | Contents                             | Address          |
++=================+=======+==============+======================================+==================+
+| fakeram_256x128 | 4     | 16.72 x 84.0 | Weight banks 0 to 3: single rows of  | precoding group  |
+|                 |       |              | TRP0 and TRP1, joint rows of layer   | (0 to 136)       |
+|                 |       |              | groups 0 and 1                       |                  |
++-----------------+-------+--------------+--------------------------------------+------------------+
+| fakeram_256x64  | 2     | 16.72 x 42.0 | Allocation bitmaps of TRP0 and TRP1, | {parity, symbol, |
+|                 |       |              | two slot halves each                 | RB / 64}         |
++-----------------+-------+--------------+--------------------------------------+------------------+
+| fakeram_256x64  | 4     | 16.72 x 42.0 | Codeword rings, even and odd words   | word index / 2   |
+|                 |       |              | of each TRP                          |                  |
++-----------------+-------+--------------+--------------------------------------+------------------+
+
+Each memory port is shared by fixed priority, as below.
+
++-------------+-----------------------+------------------------+-----------------------------------+
+| Memory      | First user            | Second user            | When the second user is served    |
++=============+=======================+========================+===================================+
+| Bitmap      | read at every capture | table load             | at an edge without a capture, or  |
+|             |                       |                        | at a forced one-cycle input gap   |
+|             |                       |                        | once the load has waited 8 cycles |
++-------------+-----------------------+------------------------+-----------------------------------+
+| Weight bank | read at edge 2 of an  | table load             | at an edge at which the bank is   |
+|             | element that needs    |                        | not read, or at a forced gap      |
+|             | the bank              |                        | after 8 cycles. The second cycle  |
+|             |                       |                        | of an overlapped element leaves   |
+|             |                       |                        | all four banks idle               |
++-------------+-----------------------+------------------------+-----------------------------------+
+| Ring bank   | writer (old-word read | reader, draining a     | in a cycle that the writer leaves |
+|             | and write)            | backlog                | free                              |
++-------------+-----------------------+------------------------+-----------------------------------+
+
+The order between a table load and elements that use the same row within the
+eight-cycle window is free, so loads for the next slot go to the other bitmap
+half or wait for the gap between slots. Loads to tables 6 and 7 are accepted
+and dropped, and set STATUS.table_range.
+
+Each codeword ring holds 512 words of 64 bits per TRP, even words in one macro
+and odd words in the other, with a 512-bit flag array for the last marks. A
+layer symbol adds 6 Qm bits (12 to 48), so it touches at most one word of each
+parity. Every layer symbol writes the words that it touches at edge 10, so the
+write time never depends on the data. The old bits of a partial word come
+forward from the merge register while the word is in flight and are read from
+the ring only when it was written earlier. No write is skipped or combined. A
+completed word goes straight from the merge stage into the reader's four-word
+queue when the ring holds no older unread word, so the ring is read only to
+drain a backlog behind a stalled stream. At 256QAM the writer leaves each ring
+bank free in at least one cycle of four.
+
+The kit's simulation models OR a write into the old word. The SRAM wrappers
+therefore simulate with the project's own overwrite model, which returns
+unknown read data in a cycle without access. The testbench, every simulation
+of the project and the sign-off configuration use it.
+
+---------------------------------
+11 Flow control and throughput
+---------------------------------
+
+The sample port register holds one element, and every element that it captures
+moves to the issue register at the next edge. smp_ready is
+
+::
+
+    smp_ready = ready_reg and not rst and not overlapped_at_last_edge
+
+where overlapped_at_last_edge comes from the bitmap read data of the element
+captured at the last edge. So the port takes no element in the cycle after an
+overlapped one, which stays two cycles in the issue register. The registered
+term ready_reg is low in the cycle after any of these holds:
+
+- the clk domain is in reset,
+- either ring has fewer than 32 free words,
+- a table load has waited 8 cycles and forces a one-cycle gap,
+- drain hold is in force.
+
+Drain hold starts when a TRP's ring holds 4 or more completed words that have
+not entered the output queue (its backlog) while its llrN_ready is high. It
+ends when that backlog is 0. Without it, one short stall at 256QAM leaves the
+stream near 0.8 of full rate, because every later word then passes through the
+ring. Twelve bank writes in sixteen bank cycles leave 0.5 reads per cycle
+against 0.75 words completed per cycle.
+
+The throughput figure is the number of layer symbols written divided by the
+cycles from the first capture to the last ring write, with smp_valid and both
+llrN_ready held at 1. The bench reports it as the figure of its workload run,
+and it must be at least 0.9.
+
+The workload is one slot of 14 symbols by 273 RBs by 12 subcarriers (45,864
+elements). TRP0 holds RBs 0 to 191 at 256QAM (codewords of 3,576 LLRs) and TRP1
+holds RBs 96 to 272 at 64QAM (2,826 LLRs), so 96 RBs overlap. DMRS sits on
+symbols 2 and 11 with the even subcarriers masked, PTRS on every fourth RB of
+the other symbols (TRP0 subcarrier 1 from RB 0, TRP1 subcarrier 3 from RB 2),
+and one CSI-RS resource of subcarriers 4 to 7 on symbol 5. The next slot's
+bitmaps (140 rows) are loaded during the slot, one after every 320th element.
+The classes come out as below.
+
++--------------------+----------+-------+---------------+--------------+
+| Class              | Elements | Share | Layer symbols | Input cycles |
++====================+==========+=======+===============+==============+
+| unscheduled        | 4,896    | 10.7% | 0             | 4,896        |
++--------------------+----------+-------+---------------+--------------+
+| single-source TRP0 | 14,592   | 31.8% | 14,592        | 14,592       |
++--------------------+----------+-------+---------------+--------------+
+| single-source TRP1 | 12,360   | 26.9% | 12,360        | 12,360       |
++--------------------+----------+-------+---------------+--------------+
+| overlapped         | 14,016   | 30.6% | 28,032        | 28,032       |
++--------------------+----------+-------+---------------+--------------+
+| total              | 45,864   | 100%  | 54,984        | 59,880       |
++--------------------+----------+-------+---------------+--------------+
+
+The expected figure is 54,984 / 59,880 = 0.918 without loads. With a forced gap
+for every one of the 140 bitmap loads it is 54,984 / 60,020 = 0.916, and the
+pipeline tail of 11 cycles leaves that unchanged. In shares, the figure is
+(1 - u + o) / (1 + o) with u = 0.107 unscheduled and o = 0.306 overlapped. The
+rounded shares of 11% and 31% give 1.20 / 1.31 = 0.916. The margin over 0.9 is
+small, so the figure is watched at every landing. The same run gives the
+activity for power.
+
+------------------
+12 Units
+------------------
+
+The RTL has one module per unit, one module per file, with the SRAMs, clock
+gates and synchronizers behind wrappers.
+
++--------------+------------------------------------------------+----------------------------------+
+| Unit         | Function                                       | Notes                            |
++==============+================================================+==================================+
+| resolver     | Sample port register, bitmap reads, masks,     | Contains both bitmap SRAMs.      |
+|              | class, issue register, codeword sequencer (per | Range checks on the tags         |
+|              | TRP: LLR count, latched N and Qm, last parity) |                                  |
++--------------+------------------------------------------------+----------------------------------+
+| weight_fetch | Weight bank reads, table loads, forced gaps    | Contains the four weight SRAMs.  |
+|              |                                                | Single rows from bank 0 or 1,    |
+|              |                                                | joint rows from banks 2 and 3    |
+|              |                                                | read together                    |
++--------------+------------------------------------------------+----------------------------------+
+| detector     | LANES complex multiply-accumulate lanes, lane  | LANES = 4                        |
+|              | sum, round and sat16                           |                                  |
++--------------+------------------------------------------------+----------------------------------+
+| scaler       | Scale product, round and sat12                 |                                  |
++--------------+------------------------------------------------+----------------------------------+
+| demapper     | QPSK to 256QAM per TS 38.211 section 5.1, LLR  | 8 LLRs of 6 bits                 |
+|              | round and clip                                 |                                  |
++--------------+------------------------------------------------+----------------------------------+
+| cw_writer    | LLR packing, read-modify-write, hazard check   | One per TRP. Owns the even and   |
+| (two)        | and forwarding                                 | odd ring SRAMs and the last-flag |
+|              |                                                | array                            |
++--------------+------------------------------------------------+----------------------------------+
+| cw_reader    | Completion and read pointers, four-word output | One per TRP                      |
+| (two)        | queue, llrN outputs, ring space and drain hold |                                  |
++--------------+------------------------------------------------+----------------------------------+
+| regs         | Configuration and status registers             | clk domain, clock gated by the   |
+|              |                                                | write strobe                     |
++--------------+------------------------------------------------+----------------------------------+
+| cfg_bridge   | Register-port crossing and reset coupling      | The only logic on cfg_clk        |
++--------------+------------------------------------------------+----------------------------------+
+| wrappers     | reset_sync, sync_2ff, clock_gate,              | Two-flop reset and data          |
+|              | sram_256x128, sram_256x64                      | synchronizers, ICG cell, SRAM    |
+|              |                                                | macros                           |
++--------------+------------------------------------------------+----------------------------------+
+
+Size and throughput move most with the lane count. Four lanes are planned, and
+2 to 4 are accepted, with a throughput of LANES / 4 layer symbols per cycle. The
+first synthesis decides. The block is built with LANES = 4, and the 2-lane
+build, which takes two cycles per row and delays every first row by one
+register after the lane sum so that the second layer still follows one cycle
+later, is not built.
+
+Cell count at first synthesis: see runs/.
+
+Registers that broadcast (element class, modulation order, weight row, scale)
+are cloned per lane pair, so that no datapath register drives more than 16
+loads. Each clone is written in the RTL and justified by placed timing.
+
+------------------
+13 Floorplan
+------------------
+
+The outline is a rectangle 1.5 times as wide as it is tall, with a starting
+utilization of 54% (cells and macros over the core area). The ten macros cover
+
+::
+
+    4 x 16.72 x 84.0 + 6 x 16.72 x 42.0 = 5,617.9 + 4,213.4 = 9,831 um2
+
+With an estimated 5,000 um2 of cells, scan flops included, the core is
+(9,831 + 5,000) / 0.54 = 27,465 um2, which at 1.5:1 gives about 203 um by
+135 um. The first synthesis replaces the cell estimate, and the outline is
+fixed at RTL freeze.
+
+Data flows from west to east, as the sketch shows.
+
+::
+
+                               north
+       +--------------------------------------------------------------+
+       | BM1   WB0 | | WB1   WB2 | | WB3               CW0e | | CW0o  |
+       |       (weight rows drop south into the lanes)                |
+     W |  sample and table ports                                      | E
+     e |  clk    port register -> lanes -> lane sum -> scaler ->      | a
+     s |  pin    demapper -> writers, readers                         | s
+     t |                                                              | t
+       | BM0                                             CW1e | | CW1o  |
+       +--------------------------------------------------------------+
+                   south: register port, scan, cfg_clk
+
+The bitmaps sit against the west edge beside the sample pins, because their
+address comes straight from the port tags and their read data decides
+smp_ready in the same cycle. The weight banks stand in a row along the north
+edge in two facing pairs, with a channel of about 12 um between the pins of
+each pair. The codeword rings sit in facing pairs at the north-east and
+south-east corners, with the writers and readers between them and the LLR
+pins on the east edge. Every macro keeps a halo, and the channels at the macro
+pins carry soft placement blockages.
+
+A fakeram macro in R0 has its pins on M4 along its west edge, with the clock,
+enable and address pins at the north end. The macros are therefore flipped and
+never rotated. A macro in the north half is flipped about the x axis so that
+its clock and address pins point south toward the core's centre, and the
+left macro of a facing pair is mirrored about the y axis so that its pins face
+the channel. The bitmaps are mirrored the same way so that their pins face the
+core.
+
++----------+----------------------+-------------------+-------------+------------------------------+
+| Macro    | Contents             | Position          | Orientation | Pins face                    |
++==========+======================+===================+=============+==============================+
+| BM1      | Bitmap TRP1          | west edge, north  | R180        | east, clock end south        |
++----------+----------------------+-------------------+-------------+------------------------------+
+| BM0      | Bitmap TRP0          | west edge, south  | MY          | east, clock end north        |
++----------+----------------------+-------------------+-------------+------------------------------+
+| WB0, WB2 | Weight banks 0 and 2 | north edge, left  | R180        | east into the channel, clock |
+|          |                      | of each pair      |             | end south                    |
++----------+----------------------+-------------------+-------------+------------------------------+
+| WB1, WB3 | Weight banks 1 and 3 | north edge, right | MX          | west into the channel, clock |
+|          |                      | of each pair      |             | end south                    |
++----------+----------------------+-------------------+-------------+------------------------------+
+| CW0e     | TRP0 ring, even      | north-east, left  | R180        | east into the channel, clock |
+|          | words                |                   |             | end south                    |
++----------+----------------------+-------------------+-------------+------------------------------+
+| CW0o     | TRP0 ring, odd words | north-east, right | MX          | west into the channel, clock |
+|          |                      |                   |             | end south                    |
++----------+----------------------+-------------------+-------------+------------------------------+
+| CW1e     | TRP1 ring, even      | south-east, left  | MY          | east into the channel, clock |
+|          | words                |                   |             | end north                    |
++----------+----------------------+-------------------+-------------+------------------------------+
+| CW1o     | TRP1 ring, odd words | south-east, right | R0          | west into the channel, clock |
+|          |                      |                   |             | end north                    |
++----------+----------------------+-------------------+-------------+------------------------------+
+
+The pins are placed by side, 487 in all with the clocks and resets and without
+the supply pins.
+
++----------------+----------------------------------------------------------+------+---------------+
+| Edge           | Interfaces                                               | Pins | Average pitch |
++================+==========================================================+======+===============+
+| west (135 um)  | ``smp_`` (116), ``tbl_`` (141), clk and rst_n at         | 259  | 0.52 um       |
+|                | mid-edge                                                 |      |               |
++----------------+----------------------------------------------------------+------+---------------+
+| east (135 um)  | ``llr0_``, ``llr1_`` (67 each)                           | 134  | 1.0 um        |
++----------------+----------------------------------------------------------+------+---------------+
+| south (203 um) | ``cfg_`` (75), ``scan_`` (17), cfg_clk, cfg_rst_n        | 94   | 2.2 um        |
++----------------+----------------------------------------------------------+------+---------------+
+| north (203 um) | none                                                     | 0    |               |
++----------------+----------------------------------------------------------+------+---------------+
+
+Signal routing uses M1 to M7. The power grid has the M1 and M2 rails, M5
+straps over each SRAM to reach its M4 supply stripes, and M8 and M9 straps that
+carry the supply from the block's supply pins on M9. The strap pitch is sized
+from the first power run to hold the static IR drop under 3% on each rail. For
+IR analysis each 256x128 macro draws 2.5 mW and each 256x64 macro 1.5 mW, so
+the ten macros draw 4 x 2.5 + 6 x 1.5 = 19 mW.
+
+------------------
+14 Clock tree
+------------------
+
+The clk pin sits in the middle of the west edge. The farthest sinks are the
+clock pins of the north-east ring macros, about 200 um away once the macros are
+flipped (about 240 um if they were not). The tree is built from the pin with a
+trunk on the upper signal layers, LVT or SLVT clock buffers and leaves placed
+by the tree builder. The SRAM clock pins join the register tree rather than a
+separate macro tree, because a separate macro tree clocks the SRAMs well ahead
+of their flops.
+
+Insertion delay to every flop and macro clock pin must stay at or under 350 ps
+at the slow corner, with skew within 80 ps. Each clock gate on a path adds 25
+to 40 ps, so the ungated tree has about 310 ps. The measured insertion and
+skew of each placed run are in runs/.
+
+The clock gates are ICG cells behind the clock_gate wrapper. They gate every
+pipeline stage by its valid bit, the lane operand registers for unscheduled
+elements, the register file by its write strobe, and each writer and reader
+when idle. Their test enable is scan_en. cfg_clk enters on the south edge and
+drives only the few flops of the bridge.
+
+--------------------------------
+15 Timing budgets and margins
+--------------------------------
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells
+and nets and 10% on the SRAMs, whose view is typical only. Uncertainty is
+27 ps for setup and 8 ps for hold. Figures that rest on the typical-only SRAM
+view are estimates. LVT is the base Vt. SLVT is used on critical paths, up to
+32% of cells, for handset standby, and RVT where slack allows.
+
+Each arithmetic stage's worst flop-to-flop path lies between 70% and 97% of
+the period, that is between 622 ps and 862 ps.
+
+The named paths have the budgets below, all in ps.
+
++---------------------------------------------+----------------------------------------+-----------+
+| Path                                        | Derivation                             | Budget    |
++=============================================+========================================+===========+
+| Tag to bitmap address (smp_sym, smp_sc to   | 889 - 400 input delay - 27 uncertainty | 412       |
+| the SRAM address pins)                      | - 50 SRAM setup                        |           |
++---------------------------------------------+----------------------------------------+-----------+
+| Bitmap read to smp_ready (SRAM output, 64:1 | 889 - 400 output delay - 27            | 244       |
+| select, masks, class, west pin)             | uncertainty - 218 SRAM clock to output |           |
++---------------------------------------------+----------------------------------------+-----------+
+| Same, with 10% OCV on the SRAM clock to     | 889 - 400 - 27 - 240                   | about 220 |
+| output (240 ps)                             |                                        |           |
++---------------------------------------------+----------------------------------------+-----------+
+| Issue register to weight-bank address       | 889 - 27 - 50 SRAM setup               | 812       |
++---------------------------------------------+----------------------------------------+-----------+
+| Writer loop: old word out of the ring,      | 889 - 27 - 218 SRAM clock to output -  | 594       |
+| forwarding compare and merge, to the ring's | 50 SRAM setup                          |           |
+| data pins                                   |                                        |           |
++---------------------------------------------+----------------------------------------+-----------+
+
+The bitmap-read-to-smp_ready path is the tightest, and its planned budget is
+the 220 ps that remain after the SRAM's derated clock to output. Every SRAM
+input has 50 ps of hold. With a minimum input delay of 0, the tag-to-bitmap
+path needs hold delay ahead of the address pins, which its setup margin pays
+for.
+
+The register-port inputs settle up to 2.5 ns after the cfg_clk edge. cfg_req
+is registered on cfg_clk before its synchronizer into clk, so the request
+reaches clk one cfg_clk period (5 ns) after address and data were launched.
+The paths from cfg_write, cfg_addr and cfg_wdata to the clk-side flops that
+use them are therefore bounded by the remaining 5 - 2.5 = 2.5 ns instead of
+being left unconstrained.
+
+Each ring keeps a reserve of 32 words. From capture to ring write at most 11
+elements are in flight (edges 0 to 10), and one more can be captured because
+smp_ready comes from the registered throttle term. Each element advances a ring
+by at most 2 words, counting padding. The worst case is a slot close that sends
+an all-zero last word and then starts the new codeword on a fresh word. So at
+most (11 + 1) x 2 = 24 words can still arrive after a ring has dropped below
+the reserve, which leaves 8 of the 32 words to spare.
+
+The fixed latency of 10 cycles leaves 7 cycles under the 17-cycle limit, which
+is held for a fifth arithmetic stage and for any further cut that placed
+timing asks for.
+
+------------------
+16 Test
+------------------
+
+The design has full scan in eight chains, stitched by location after the first
+global placement. Chains 0 to 6 hold clk flops. Chain 7 holds the rest of the
+clk flops and ends with the cfg_clk flops behind a lockup latch. No chain ends
+on the first stage of a synchronizer. Scan flops replace every flop after the
+floorplan. In the RTL, scan_en drives the ICG test enables, scan_in is unread
+and scan_out is tied to 0 until the chains are stitched.
+
