@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# floorplan.py  Outline, macro slots and pin regions of sdm
+# ------------------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import re
+import sys
+from fnmatch import fnmatch
+
+ROW_HEIGHT = 0.270
+SITE_WIDTH = 0.054
+
+
+def setting(name, kind=str):
+    if name not in os.environ:
+        sys.exit(f"floorplan: {name} is not set")
+    return kind(os.environ[name])
+
+
+def snap(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_netlist(path):
+    """Instances by master, and the top's ports with their bits."""
+    instances, ports = [], []
+    port_pattern = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;")
+    instance_pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
+    with open(path) as text:
+        for line in text:
+            match = port_pattern.match(line)
+            if match:
+                direction, high, low, name = match.groups()
+                if high is None:
+                    ports.append(name)
+                else:
+                    step = 1 if int(high) >= int(low) else -1
+                    ports += [f"{name}[{bit}]" for bit in range(int(low), int(high) + step, step)]
+                continue
+            match = instance_pattern.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+                instances.append((match.group(1), match.group(2).lstrip("\\")))
+    return instances, ports
+
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+def outline(cell_area, macro_area, utilization, aspect, margin):
+    """Die of the given aspect whose core holds cells and macros at the utilization."""
+    core_area = (cell_area + macro_area) / utilization
+    # (aspect * h - 2m) (h - 2m) = core_area, solved for the die height h
+    a = aspect
+    b = -2 * margin * (a + 1)
+    c = 4 * margin * margin - core_area
+    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    die_height = snap(height, ROW_HEIGHT)
+    die_width = snap(aspect * die_height, SITE_WIDTH)
+    return die_width, die_height
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    lefs = setting("CELL_LEFS").split() + setting("MACRO_LEFS").split()
+    sizes = read_lef_sizes(lefs)
+    instances, ports = read_netlist(args.netlist)
+
+    # Areas, with each flop counted as its scan twin
+    swap = dict(pair.split(":") for pair in setting("SCAN_FLOP_MAP").split())
+    macros = [(master, name) for master, name in instances if master.startswith("fakeram")]
+    cell_area = scan_area = 0.0
+    flops = 0
+    for master, name in instances:
+        if master.startswith("fakeram"):
+            continue
+        if master not in sizes:
+            sys.exit(f"floorplan: no LEF size for {master} ({name})")
+        width, height = sizes[master]
+        cell_area += width * height
+        stem, _, flavor = master.partition("_ASAP7_75t_")
+        if stem in swap:
+            twin = f"{swap[stem]}_ASAP7_75t_{flavor}"
+            scan_area += (sizes[twin][0] - width) * height
+            flops += 1
+    macro_area = sum(sizes[master][0] * sizes[master][1] for master, _ in macros)
+
+    utilization = setting("CORE_UTILIZATION", float) / 100
+    aspect = setting("ASPECT_RATIO", float)
+    margin = setting("CORE_MARGIN", float)
+    die_width, die_height = outline(cell_area + scan_area, macro_area, utilization, aspect, margin)
+    x0, y0 = margin, margin
+    x1, y1 = die_width - margin, die_height - margin
+    core_width, core_height = x1 - x0, y1 - y0
+
+    # ------------------------------------------------------------------------------
+    # Macro slots
+    # ------------------------------------------------------------------------------
+
+    halo = setting("MACRO_HALO", float)
+    channel = setting("MACRO_CHANNEL", float)
+    gap = setting("MACRO_EDGE_GAP", float)
+    bitmap_gap = setting("BITMAP_GAP", float)
+
+    roles = {
+        "bitmap": setting("MACROS_BITMAP"),
+        "weight": setting("MACROS_WEIGHT"),
+        "ring_even": setting("MACROS_RING_EVEN"),
+        "ring_odd": setting("MACROS_RING_ODD"),
+    }
+    found = {role: sorted(name for master, name in macros if fnmatch(name, pattern)) for role, pattern in roles.items()}
+    expected = {"bitmap": 2, "weight": 4, "ring_even": 2, "ring_odd": 2}
+    for role, count in expected.items():
+        if len(found[role]) != count:
+            sys.exit(f"floorplan: {len(found[role])} macros match {roles[role]} ({role}), {count} expected")
+    masters = {name: master for master, name in macros}
+    size = {role: sizes[masters[found[role][0]]] for role in roles}
+
+    # Orientation from the pins: R0 has them on the west edge with clk at the top.
+    # MY turns them east, MX puts clk at the bottom. Nothing is rotated.
+    slots = {}
+    middle = y0 + core_height / 2
+    width, height = size["bitmap"]
+    slots["bitmap", 0] = (x0 + gap, middle - bitmap_gap / 2 - height, "MY")
+    slots["bitmap", 1] = (x0 + gap, middle + bitmap_gap / 2, "R180")
+
+    width, height = size["weight"]
+    top = y1 - gap - height
+    x = x0 + gap + size["bitmap"][0] + channel
+    slots["weight", 0] = (x, top, "R180")
+    x += width + channel
+    slots["weight", 1] = (x, top, "MX")
+    x += width + 2 * halo
+    slots["weight", 2] = (x, top, "R180")
+    x += width + channel
+    slots["weight", 3] = (x, top, "MX")
+    weight_east = x + width
+
+    width, height = size["ring_odd"]
+    odd_x = x1 - gap - width
+    even_x = odd_x - channel - size["ring_even"][0]
+    slots["ring_even", 0] = (even_x, y1 - gap - height, "R180")
+    slots["ring_odd", 0] = (odd_x, y1 - gap - height, "MX")
+    slots["ring_even", 1] = (even_x, y0 + gap, "MY")
+    slots["ring_odd", 1] = (odd_x, y0 + gap, "R0")
+    if even_x - weight_east < 2 * halo:
+        sys.exit(f"floorplan: the core is {core_width:.1f} um wide, too narrow for the north row")
+
+    # Soft blockages in the channels at the macro mouths
+    def between(left, right, role_height, bottom):
+        return (left + halo, bottom, right - halo, bottom + role_height)
+
+    channels = []
+    for first, second in ((("weight", 0), ("weight", 1)), (("weight", 2), ("weight", 3))):
+        channels.append(between(slots[first][0] + size["weight"][0], slots[second][0], size["weight"][1], slots[first][1]))
+    for trp in (0, 1):
+        channels.append(between(slots["ring_even", trp][0] + size["ring_even"][0], slots["ring_odd", trp][0],
+                                size["ring_odd"][1], slots["ring_odd", trp][1]))
+    bitmap_top = slots["bitmap", 1][1] + size["bitmap"][1]
+    channels.append((x0 + gap + size["bitmap"][0] + halo, max(top, slots["bitmap", 1][1]),
+                     slots["weight", 0][0] - halo, min(bitmap_top, y1 - gap)))
+
+    # ------------------------------------------------------------------------------
+    # Pin regions (die coordinates along each edge)
+    # ------------------------------------------------------------------------------
+
+    def named(patterns):
+        return [port for port in ports if any(fnmatch(port, pattern) for pattern in patterns.split())]
+
+    mid = die_height / 2
+    regions = [
+        ("left", mid - 3, mid + 3, named(setting("PINS_MID_WEST"))),
+        ("left", mid + 6, y1 - 1, named(setting("PINS_WEST_UPPER"))),
+        ("left", y0 + 1, mid - 6, named(setting("PINS_WEST_LOWER"))),
+        ("right", mid + 3, y1 - 1, named(setting("PINS_EAST_UPPER"))),
+        ("right", y0 + 1, mid - 3, named(setting("PINS_EAST_LOWER"))),
+        ("bottom", x0 + 0.05 * core_width, x0 + 0.55 * core_width, named(setting("PINS_SOUTH_WEST"))),
+        ("bottom", x0 + 0.60 * core_width, x0 + 0.95 * core_width, named(setting("PINS_SOUTH_EAST"))),
+    ]
+    placed = [pin for region in regions for pin in region[3]]
+    missing = sorted(set(ports) - set(placed))
+    if missing:
+        sys.exit(f"floorplan: ports without a side: {' '.join(missing[:8])}")
+    twice = sorted({pin for pin in placed if placed.count(pin) > 1})
+    if twice:
+        sys.exit(f"floorplan: ports on two sides: {' '.join(twice[:8])}")
+
+    # ------------------------------------------------------------------------------
+    # Plan
+    # ------------------------------------------------------------------------------
+
+    with open(args.output, "w") as plan:
+        plan.write("# Floorplan plan, written by flow/floorplan.py\n\n")
+        plan.write(f"set die_area  {{0 0 {die_width:.3f} {die_height:.3f}}}\n")
+        plan.write(f"set core_area {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}\n\n")
+        for (role, index), (x, y, orient) in sorted(slots.items()):
+            plan.write(f"dict set macro_slot {role} {index} {{{x:.3f} {y:.3f} {orient}}}\n")
+        plan.write("\n")
+        for box in channels:
+            plan.write("lappend channel_blockages {%.3f %.3f %.3f %.3f}\n" % box)
+        plan.write("\n")
+        for edge, start, end, names in regions:
+            plan.write(f"lappend pin_regions {{{edge} {start:.3f} {end:.3f} {{{' '.join(names)}}}}}\n")
+
+    total = cell_area + scan_area + macro_area
+    print(f"cells        {cell_area:10.1f} um2")
+    print(f"scan flops   {scan_area:10.1f} um2 ({flops} flops)")
+    print(f"macros       {macro_area:10.1f} um2 ({len(macros)})")
+    print(f"die          {die_width:10.3f} x {die_height:.3f} um")
+    print(f"core         {core_width:10.3f} x {core_height:.3f} um")
+    print(f"utilization  {100 * total / (core_width * core_height):10.1f} %")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl  Outline, macros, pins, taps, grid and scan flops
+# ------------------------------------------------------------------------------
+
+source flow/read_design.tcl
+read_stage $build/1_synth.v 0
+set block [ord::get_db_block]
+
+# Outline
+source $build/floorplan_plan.tcl
+initialize_floorplan -die_area $die_area -core_area $core_area -site $::env(PLACE_SITE)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+proc macros_matching {pattern} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+foreach role {bitmap weight ring_even ring_odd} {
+    set names [macros_matching $::env(MACROS_[string toupper $role])]
+    foreach name $names index [dict keys [dict get $macro_slot $role]] {
+        lassign [dict get $macro_slot $role $index] x y orient
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+        odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
+        puts "macro $role $index $name at $x $y $orient"
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        error "macro [$inst getName] has no slot in the floorplan"
+    }
+}
+
+# Soft blockages keep the channels at the macro mouths free for wires and buffers.
+foreach box $channel_blockages {
+    lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# Row pieces between facing macros are too short for tapcell. Each gets a tap at
+# its west end, so the cells and buffers placed there keep the tap rule.
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
+set taps_at {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master} {
+        lassign [$inst getLocation] x y
+        dict lappend taps_at $y $x
+    }
+}
+set taps_added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set tapped 0
+    if {[dict exists $taps_at [$box yMin]]} {
+        foreach x [dict get $taps_at [$box yMin]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                set tapped 1
+                break
+            }
+        }
+    }
+    if {$tapped} continue
+    set tap [odb::dbInst_create $block $tap_master "TAP_SHORT_ROW_$taps_added"]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus LOCKED
+    incr taps_added
+}
+puts "taps added to short rows: $taps_added"
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+foreach region $pin_regions {
+    lassign $region edge start end names
+    set_io_pin_constraint -pin_names $names -region $edge:$start-$end
+}
+place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -corner_avoidance 2
+
+# ------------------------------------------------------------------------------
+# Grid and scan flops
+# ------------------------------------------------------------------------------
+
+source flow/scan_swap.tcl
+read_constraints
+source flow/pdn.tcl
+
+# Every supply pin of the macros and taps reaches the grid.
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+write_stage 2_floorplan

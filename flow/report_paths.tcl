@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------------------
+# report_paths.tcl  Named paths of the timing budget
+# ------------------------------------------------------------------------------
+
+proc macro_pins {pattern pin} {
+    get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "name =~ $pin"
+}
+
+set bitmaps [get_cells -quiet $::env(MACROS_BITMAP)]
+set rings   [concat [get_cells -quiet $::env(MACROS_RING_EVEN)] [get_cells -quiet $::env(MACROS_RING_ODD)]]
+
+set named_paths [list \
+    "tags to bitmap address"       [list -from [get_ports {smp_sym* smp_sc*}] -to [macro_pins $::env(MACROS_BITMAP) addr_in*]] \
+    "bitmap read to smp_ready"     [list -from $bitmaps -to [get_ports smp_ready]] \
+    "issue to weight bank address" [list -to [macro_pins $::env(MACROS_WEIGHT) addr_in*]] \
+    "writer loop"                  [list -from $rings -to [concat [macro_pins $::env(MACROS_RING_EVEN) wd_in*] [macro_pins $::env(MACROS_RING_ODD) wd_in*]]] \
+    "weight-row broadcast"         [list -from [get_cells -quiet $::env(PATH_WEIGHT_ROW)]] \
+]
+
+set summary [open $reports/place_named_paths.rpt w]
+puts $summary [format "%-30s %10s" "Path" "Slack (ps)"]
+foreach {name options} $named_paths {
+    set slack "none"
+    if {[catch {
+        with_output_to_variable text {
+            report_checks -path_delay max -fields {fanout cap slew} -digits 1 {*}$options
+        }
+    } message]} {
+        set text "no path: $message"
+    }
+    regexp {(-?[0-9.]+)\s+slack} $text -> slack
+    puts $summary [format "%-30s %10s" $name $slack]
+    puts $summary $text
+}
+close $summary

@@ -1,0 +1,119 @@
+# ------------------------------------------------------------------------------
+# settings.mk  Flow settings of the sdm block by stage
+# ------------------------------------------------------------------------------
+
+DESIGN_TOP   = sdm
+BUILD        = build/sdm
+REPORTS      = $(BUILD)/reports
+LOGS         = $(BUILD)/logs
+FLOW_THREADS = 4
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR       = $(PLATFORM_DIR)/lef
+
+TECH_LEF   = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS  = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS = $(LEF_DIR)/fakeram_256x128.lef \
+             $(LEF_DIR)/fakeram_256x64.lef
+
+# LVT is the base Vt and comes first. The SRAM views are in ns and pF, so
+# they come after the cells, whose first file sets the units.
+VT_LIST    = LVT RVT SLVT
+vt_libs    = $(foreach vt,$(VT_LIST), \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib \
+             $(LIB_DIR)/fakeram_256x64.lib
+LIBS_SS    = $(call vt_libs,SS) $(MACRO_LIBS)
+LIBS_FF    = $(call vt_libs,FF) $(MACRO_LIBS)
+LIBS_TT    = $(call vt_libs,TT) $(MACRO_LIBS)
+
+# DFFHQx4 has no scan twin, and the fractional drives crowd the pins.
+DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7*
+SLVT_SHARE_MAX = 32
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+RTL_SOURCES = $(sort $(wildcard rtl/*.sv))
+FLOW_SDC    = constraints/flow.sdc
+SDC_FILES   = $(wildcard constraints/*.sdc)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+CORE_UTILIZATION = 54
+ASPECT_RATIO     = 1.5
+CORE_MARGIN      = 2.16
+PLACE_SITE       = asap7sc7p5t
+
+# Macros: keep-out all round, channel between the pins of a facing pair
+MACRO_HALO       = 2.0
+MACRO_CHANNEL    = 12.0
+MACRO_EDGE_GAP   = 2.0
+BITMAP_GAP       = 8.0
+
+# Macro instances by role, in the order of their index
+MACROS_BITMAP    = *g_bitmap*u_bitmap*
+MACROS_WEIGHT    = *g_bank*u_bank*
+MACROS_RING_EVEN = *u_ring_even*
+MACROS_RING_ODD  = *u_ring_odd*
+
+# Pins by interface side
+PIN_LAYER_H      = M4
+PIN_LAYER_V      = M5
+PINS_WEST_UPPER  = tbl_*
+PINS_WEST_LOWER  = smp_*
+PINS_MID_WEST    = clk rst_n
+PINS_EAST_UPPER  = llr0_*
+PINS_EAST_LOWER  = llr1_*
+PINS_SOUTH_WEST  = cfg_* cfg_clk cfg_rst_n
+PINS_SOUTH_EAST  = scan_*
+
+# Taps
+TAP_CELL         = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE     = 25
+TAP_RULE         = 30
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+SUPPLY_LAYERS    = M1 M2 M5 M6 M7 M8 M9
+SUPPLY_PIN_LAYER = M9
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+SCAN_CHAINS      = 8
+SCAN_FLOP_MAP    = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+SCAN_CELLS       = SDFH*
+LOCKUP_CELL      = DLLx1_ASAP7_75t_L
+LOCKUP_CELLS     = DLL*
+SYNC_FIRST_STAGE = *stage1*
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+SIGNAL_LAYERS    = M2-M7
+CLOCK_LAYERS     = M4-M7
+PLACE_DENSITY    = 0.66
+PLACE_UTIL_MAX   = 72
+
+# Named paths of the timing budget (instance patterns)
+PATH_WEIGHT_ROW  = *w_row*
