@@ -129,8 +129,8 @@ module cw_reader (
   end
 
   assign llr_valid = (queue_count != 3'd0) & ~rst;
-  assign llr_data = queue_data[queue_head];
-  assign llr_last = queue_last[queue_head];
+  assign llr_data  = queue_data[queue_head];
+  assign llr_last  = queue_last[queue_head] & llr_valid;
 
   // ---------------------------------------------------------------------------
   // Input hold
@@ -156,16 +156,5 @@ module cw_reader (
       hold_input <= space_low | drain_next;
     end
   end
-
-  // ---------------------------------------------------------------------------
-  // Assertions
-  // ---------------------------------------------------------------------------
-
-  // Ring overflow and queue bounds
-  assert property (@(posedge clk) disable iff (rst) ring_used < 10'd512)
-    else $error("ring writer reached a word not yet read out");
-
-  assert property (@(posedge clk) disable iff (rst) queue_count <= 3'd4)
-    else $error("output queue overflow");
 
 endmodule

@@ -403,18 +403,4 @@ module cw_writer (
 
   assign rd_data = readout_bank ? ram_odd_rdata : ram_even_rdata;
 
-  // ---------------------------------------------------------------------------
-  // Assertions
-  // ---------------------------------------------------------------------------
-
-  // Ring port use
-  assert property (@(posedge clk) disable iff (rst) $onehot0({fetch_write[0], writer_read[0], reader_read[0]}))
-    else $error("even ring bank asked for two accesses in one cycle");
-
-  assert property (@(posedge clk) disable iff (rst) $onehot0({fetch_write[1], writer_read[1], reader_read[1]}))
-    else $error("odd ring bank asked for two accesses in one cycle");
-
-  assert property (@(posedge clk) disable iff (rst) rd_req |-> ~bank_busy[rd_word[0]])
-    else $error("ring read requested on a busy bank");
-
 endmodule

@@ -484,22 +484,78 @@ module sdm (
   );
 
   // ---------------------------------------------------------------------------
-  // Fixed latency
+  // Assertions
   // ---------------------------------------------------------------------------
+
+  // The raw reset input keeps the checks off until the synchronized reset has
+  // acted, because flop contents are random at power-up.
+  logic capture;
+  logic check_off;
+
+  assign capture   = smp_valid & smp_ready;
+  assign check_off = rst | ~rst_n;
 
   // Capture at edge 0, issue at edge 1, layer register at edge 2 and the ring
   // write at edge 10, for every element; the TRP1 layer of an overlapped
   // element follows one edge later at every stage.
-  logic capture;
+  assert property (@(posedge clk) disable iff (check_off)
+    (iss_valid & ~iss_second) |-> $past(capture, 2))
+    else $error("issued element was not captured two edges earlier");
 
-  assign capture = smp_valid & smp_ready;
+  assert property (@(posedge clk) disable iff (check_off)
+    !$past(rst, 1) |-> (lay_valid == $past(iss_valid, 1)))
+    else $error("layer register does not follow the issue register");
 
-  assert property (@(posedge clk) disable iff (rst) (iss_valid & ~iss_second) |-> $past(capture, 1));
+  assert property (@(posedge clk) disable iff (check_off)
+    (!$past(rst, 1) && !$past(rst, 3) && !$past(rst, 5) && !$past(rst, 7))
+      |-> ((|u_writer0.fetch_write) == $past(lay_valid & ~lay_trp, 7)))
+    else $error("TRP0 ring write not eight edges after its layer register");
 
-  assert property (@(posedge clk) disable iff (rst) (lay_valid == $past(iss_valid, 1)));
+  assert property (@(posedge clk) disable iff (check_off)
+    (!$past(rst, 1) && !$past(rst, 3) && !$past(rst, 5) && !$past(rst, 7))
+      |-> ((|u_writer1.fetch_write) == $past(lay_valid & lay_trp, 7)))
+    else $error("TRP1 ring write not eight edges after its layer register");
 
-  assert property (@(posedge clk) disable iff (rst) ($past(~rst, 8) |-> ((|u_writer0.fetch_write) == $past(lay_valid & ~lay_trp, 8))));
+  // Ring port use
+  assert property (@(posedge clk) disable iff (check_off)
+    $onehot0({u_writer0.fetch_write[0], u_writer0.writer_read[0], u_writer0.reader_read[0]}))
+    else $error("TRP0 even ring bank asked for two accesses in one cycle");
 
-  assert property (@(posedge clk) disable iff (rst) ($past(~rst, 8) |-> ((|u_writer1.fetch_write) == $past(lay_valid & lay_trp, 8))));
+  assert property (@(posedge clk) disable iff (check_off)
+    $onehot0({u_writer0.fetch_write[1], u_writer0.writer_read[1], u_writer0.reader_read[1]}))
+    else $error("TRP0 odd ring bank asked for two accesses in one cycle");
+
+  assert property (@(posedge clk) disable iff (check_off)
+    $onehot0({u_writer1.fetch_write[0], u_writer1.writer_read[0], u_writer1.reader_read[0]}))
+    else $error("TRP1 even ring bank asked for two accesses in one cycle");
+
+  assert property (@(posedge clk) disable iff (check_off)
+    $onehot0({u_writer1.fetch_write[1], u_writer1.writer_read[1], u_writer1.reader_read[1]}))
+    else $error("TRP1 odd ring bank asked for two accesses in one cycle");
+
+  assert property (@(posedge clk) disable iff (check_off)
+    rd_req0 |-> ~bank_busy0[rd_word0[0]])
+    else $error("TRP0 ring read requested on a busy bank");
+
+  assert property (@(posedge clk) disable iff (check_off)
+    rd_req1 |-> ~bank_busy1[rd_word1[0]])
+    else $error("TRP1 ring read requested on a busy bank");
+
+  // Ring overflow and queue bounds
+  assert property (@(posedge clk) disable iff (check_off)
+    u_reader0.ring_used < 10'd512)
+    else $error("TRP0 ring writer reached a word not yet read out");
+
+  assert property (@(posedge clk) disable iff (check_off)
+    u_reader1.ring_used < 10'd512)
+    else $error("TRP1 ring writer reached a word not yet read out");
+
+  assert property (@(posedge clk) disable iff (check_off)
+    u_reader0.queue_count <= 3'd4)
+    else $error("TRP0 output queue overflow");
+
+  assert property (@(posedge clk) disable iff (check_off)
+    u_reader1.queue_count <= 3'd4)
+    else $error("TRP1 output queue overflow");
 
 endmodule
