@@ -4,6 +4,8 @@
 
 include flow/settings.mk
 include tools/tools.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 export DESIGN_TOP BUILD REPORTS FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
 export LIBS_SS LIBS_FF LIBS_TT DONT_USE_CELLS RTL_SOURCES FLOW_SDC
@@ -15,6 +17,8 @@ export PINS_EAST_UPPER PINS_EAST_LOWER PINS_SOUTH_WEST PINS_SOUTH_EAST
 export TAP_CELL TAP_DISTANCE SUPPLY_PIN_LAYER TAP_RULE SUPPLY_LAYERS
 export SCAN_CHAINS SCAN_FLOP_MAP SCAN_CELLS LOCKUP_CELL LOCKUP_CELLS SYNC_FIRST_STAGE
 export PLACE_UTIL_MAX
+export FINAL_SOURCE FILL_CELLS PHYSICAL_CELLS
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CLOCK_INSERTION_MAX CLOCK_SKEW_MAX SETUP_MARGIN HOLD_MARGIN ROUTE_TIME_LIMIT
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PATH_WEIGHT_ROW SLVT_SHARE_MAX
 
 PYTHON = python3
@@ -22,7 +26,7 @@ SHELL  = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
 .PHONY: all synth floorplan global_place place ci-flow check-floorplan picture equiv \
-        cts route final signoff clean FORCE
+        cts route eco final views signoff clean FORCE
 
 all: place
 
@@ -112,13 +116,115 @@ $(BUILD)/3_3_place.png: $(BUILD)/3_3_place.png.sha256
 	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # ------------------------------------------------------------------------------
-# Later stages
+# Clock tree
 # ------------------------------------------------------------------------------
 
-# Clock tree, routing, final views and sign-off follow the placed database
-# 3_3_place.odb. Each adds its stamp, script and target here.
-cts route final signoff:
-	@echo "$@: not part of the flow yet" >&2; exit 1
+cts: $(BUILD)/4_cts.odb
+
+REPORT_SCRIPTS = flow/report_timing.tcl flow/report_clock.tcl flow/report_paths.tcl
+
+$(BUILD)/4_cts.sha256: $(BUILD)/3_3_place.odb $(SDC_FILES) flow/cts.tcl flow/read_design.tcl $(REPORT_SCRIPTS) $(PNR_HOOKS) FORCE
+	$(call stamp,"$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN)")
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.sha256
+	$(PNR_RUN) -log $(LOGS)/4_cts.log flow/cts.tcl > /dev/null
+	$(PYTHON) flow/clock_limits.py $(REPORTS)/cts_clock.rpt --insertion $(CLOCK_INSERTION_MAX) --skew $(CLOCK_SKEW_MAX) \
+	  | tee $(REPORTS)/cts_clock_limits.rpt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_1_grt.sha256: $(BUILD)/4_cts.odb $(SDC_FILES) flow/global_route.tcl flow/read_design.tcl $(REPORT_SCRIPTS) $(PNR_HOOKS) FORCE
+	$(call stamp,"$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN)")
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.sha256
+	$(PNR_RUN) -log $(LOGS)/5_1_grt.log flow/global_route.tcl > /dev/null
+
+$(BUILD)/5_2_route.sha256: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/read_design.tcl $(REPORT_SCRIPTS) $(PNR_HOOKS) FORCE
+	$(call stamp,"$(SIGNAL_LAYERS) $(ROUTE_TIME_LIMIT)")
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.sha256
+	$(PNR_RUN) -log $(LOGS)/5_2_route.log flow/detail_route.tcl > /dev/null
+
+# ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.sha256: $(BUILD)/5_2_route.odb $(SDC_FILES) flow/eco.tcl flow/read_design.tcl $(REPORT_SCRIPTS) $(PNR_HOOKS) FORCE
+	$(call stamp,"$(SIGNAL_LAYERS) $(ROUTE_TIME_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN)")
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.sha256
+	$(PNR_RUN) -log $(LOGS)/5_3_eco.log flow/eco.tcl > /dev/null
+
+# ------------------------------------------------------------------------------
+# Final database, netlist, GDS and picture
+# ------------------------------------------------------------------------------
+
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+
+$(BUILD)/6_final.sha256: $(BUILD)/$(FINAL_SOURCE).odb $(SDC_FILES) flow/final.tcl flow/read_design.tcl $(REPORT_SCRIPTS) $(PNR_HOOKS) FORCE
+	$(call stamp,"$(FINAL_SOURCE) $(FILL_CELLS) $(PHYSICAL_CELLS)")
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sha256
+	$(PNR_RUN) -log $(LOGS)/6_final.log flow/final.tcl > /dev/null
+	$(PYTHON) flow/vt_mix.py $(BUILD)/6_final.def --max $(SLVT_SHARE_MAX) | tee $(REPORTS)/final_vt.rpt
+
+$(BUILD)/6_final.gds.sha256: $(BUILD)/6_final.odb flow/stream_gds.py FORCE
+	$(call stamp,"$(LAYER_TECH) $(CELL_GDS) $(GDS_BLACK_BOXES)")
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.gds.sha256
+	klayout -zz -r flow/stream_gds.py -rd tech=$(LAYER_TECH) -rd tech_lef=$(TECH_LEF) \
+	  -rd def_file=$(BUILD)/6_final.def -rd top=$(DESIGN_TOP) -rd cells="$(CELL_GDS)" \
+	  -rd allow_empty='$(GDS_BLACK_BOXES)' -rd out=$@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
+$(BUILD)/6_final.png.sha256: $(BUILD)/6_final.odb flow/picture.tcl FORCE
+	$(call stamp)
+
+# Full size for review, and a small copy for the README
+$(BUILD)/6_final.png: $(BUILD)/6_final.png.sha256
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ \
+	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$(BUILD)/6_final_small.png LAYOUT_RESOLUTION=0.3 \
+	  openroad -exit -no_splash flow/picture.tcl >> $(LOGS)/picture_final.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS = $(BUILD)/views
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) \
+       $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc) \
+       $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).gds
+
+# Each corner in a session of its own; the slow one also writes the abstract.
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(SDC_FILES) flow/views.tcl flow/read_design.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* FLOW_SDC=constraints/func.sdc $(PNR_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null
+
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/6_final.odb $(SDC_FILES) flow/views_sdc.tcl flow/read_design.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_MODE=$* FLOW_SDC=constraints/$*.sdc $(PNR_RUN) -log $(LOGS)/views_$*_sdc.log flow/views_sdc.tcl > /dev/null
+
+$(VIEWS)/$(DESIGN_TOP).v: $(BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.v $@
+
+$(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff: final views
+	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff/$(DESIGN_TOP)
 
 clean:
 	rm -rf $(BUILD)/*
