@@ -143,11 +143,13 @@ $(BUILD)/5_1_grt.sha256: $(BUILD)/4_cts.odb $(SDC_FILES) flow/global_route.tcl f
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.sha256
 	$(PNR_RUN) -log $(LOGS)/5_1_grt.log flow/global_route.tcl > /dev/null
 
-$(BUILD)/5_2_route.sha256: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/read_design.tcl $(REPORT_SCRIPTS) $(PNR_HOOKS) FORCE
+$(BUILD)/5_2_route.sha256: $(BUILD)/5_1_grt.odb $(SDC_FILES) flow/detail_route.tcl flow/read_design.tcl $(REPORT_SCRIPTS) $(PNR_HOOKS) FORCE
 	$(call stamp,"$(SIGNAL_LAYERS) $(ROUTE_TIME_LIMIT)")
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.sha256
 	$(PNR_RUN) -log $(LOGS)/5_2_route.log flow/detail_route.tcl > /dev/null
+	$(PYTHON) flow/clock_limits.py $(REPORTS)/route_clock.rpt --insertion $(CLOCK_INSERTION_MAX) --skew $(CLOCK_SKEW_MAX) \
+	  | tee $(REPORTS)/route_clock_limits.rpt
 
 # ------------------------------------------------------------------------------
 # ECO on the routed database
@@ -185,12 +187,13 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.gds.sha256
 $(BUILD)/6_final.png.sha256: $(BUILD)/6_final.odb flow/picture.tcl FORCE
 	$(call stamp)
 
-# Full size for review, and a small copy for the README
+# Signal routing with the supply straps hidden, at full size for review and
+# small for the README
 $(BUILD)/6_final.png: $(BUILD)/6_final.png.sha256
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ LAYOUT_HIDE="M1 M8 M9" \
 	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$(BUILD)/6_final_small.png LAYOUT_RESOLUTION=0.3 \
-	  openroad -exit -no_splash flow/picture.tcl >> $(LOGS)/picture_final.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$(BUILD)/6_final_small.png LAYOUT_HIDE="M1 M8 M9" \
+	  LAYOUT_RESOLUTION=0.3 openroad -exit -no_splash flow/picture.tcl >> $(LOGS)/picture_final.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -203,7 +206,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) \
        $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).gds
 
 # Each corner in a session of its own; the slow one also writes the abstract.
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(SDC_FILES) flow/views.tcl flow/read_design.tcl
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(SDC_FILES) flow/views.tcl flow/read_design.tcl $(REPORT_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=$* FLOW_SDC=constraints/func.sdc $(PNR_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null
 
@@ -223,8 +226,12 @@ $(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/6_final.gds
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# The command and the own checks both run, and the target fails if either fails.
 signoff: final views
-	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff/$(DESIGN_TOP)
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff/$(DESIGN_TOP) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

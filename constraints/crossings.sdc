@@ -2,8 +2,6 @@
 # crossings.sdc  Register-port crossings between cfg_clk and clk
 # ------------------------------------------------------------------------------
 
-set config_registers [all_registers -clock cfg_clk]
-
 # ------------------------------------------------------------------------------
 # cfg_clk to clk
 # ------------------------------------------------------------------------------
@@ -11,9 +9,6 @@ set config_registers [all_registers -clock cfg_clk]
 # Request, confirmation and reset status reach clk through two-flop
 # synchronizers. The bound holds each wire to one clk period.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-# The synchronizers take any alignment of the two clocks, so hold is not timed.
-# The register port's inputs keep their own hold check against clk.
-set_false_path -hold -from $config_registers -to [get_clocks clk]
 
 # Address, direction and write data are launched one cfg_clk period before the
 # registered request, and clk reads them only under the synchronized request.
@@ -27,8 +22,6 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {cfg_write cfg_addr* c
 # Acknowledge and the reset flag reach cfg_clk through two-flop synchronizers.
 # The bound holds each wire to one clk period.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-# The synchronizers take any alignment of the two clocks, so hold is not timed.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # The read-data hold register is loaded when a read is served and holds until
 # cfg_req falls. The capture register loads it only under the synchronized

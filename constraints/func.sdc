@@ -9,3 +9,4 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/interfaces.sdc
 source constraints/crossings.sdc
+source constraints/crossings_hold.sdc

@@ -9,6 +9,9 @@ if {[file exists $::env(HOOK_PLACE)]} {
     source $::env(HOOK_PLACE)
 }
 
+# A buffer on every port, so that no port meets logic directly
+buffer_ports
+
 # Slew, capacitance and fanout first, the scan_en tree among them
 estimate_parasitics -placement
 repair_design

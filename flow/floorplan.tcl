@@ -30,9 +30,12 @@ foreach role {bitmap weight ring_even ring_odd} {
     set names [macros_matching $::env(MACROS_[string toupper $role])]
     foreach name $names index [dict keys [dict get $macro_slot $role]] {
         lassign [dict get $macro_slot $role $index] x y orient
-        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+        # Without -exact the macro moves by a few nm so that its M4 pins lie on
+        # the M4 tracks, where the router can reach them in every orientation.
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient
         odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
-        puts "macro $role $index $name at $x $y $orient"
+        lassign [[$block findInst $name] getLocation] placed_x placed_y
+        puts "macro $role $index $name at [ord::dbu_to_microns $placed_x] [ord::dbu_to_microns $placed_y] $orient"
     }
 }
 

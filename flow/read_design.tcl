@@ -8,8 +8,19 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 
 # The first library sets the units (ps, fF), so the SRAM views come last.
-foreach lib $::env(LIBS_SS) {
-    read_liberty $lib
+# A stage that sets timing_corners (ss, ff, tt) reads each as a corner of its
+# own, so that repair sees setup at the slow corner and hold at both.
+if {[info exists timing_corners]} {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        foreach lib $::env(LIBS_[string toupper $corner]) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $::env(LIBS_SS) {
+        read_liberty $lib
+    }
 }
 
 set build $::env(BUILD)

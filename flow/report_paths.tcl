@@ -17,7 +17,10 @@ set named_paths [list \
     "weight-row broadcast"         [list -from [get_cells -quiet $::env(PATH_WEIGHT_ROW)]] \
 ]
 
-set summary [open $reports/place_named_paths.rpt w]
+if {![info exists report_stage]} {
+    set report_stage place
+}
+set summary [open $reports/${report_stage}_named_paths.rpt w]
 puts $summary [format "%-30s %10s" "Path" "Slack (ps)"]
 foreach {name options} $named_paths {
     set slack "none"

@@ -117,3 +117,50 @@ PLACE_UTIL_MAX   = 72
 
 # Named paths of the timing budget (instance patterns)
 PATH_WEIGHT_ROW  = *w_row*
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# LVT and SLVT clock buffers, with the clock wires estimated on M5
+CTS_BUFFERS      = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_ROOT_BUFFER  = BUFx24_ASAP7_75t_SL
+CTS_WIRE_LAYER   = M5
+CTS_MAX_SKEW     = 50
+
+# Limits of the specification at the slow corner, in ps
+CLOCK_INSERTION_MAX = 350
+CLOCK_SKEW_MAX      = 80
+
+# Slack kept in hand by repair for the wires to come, in ps
+SETUP_MARGIN     = 10
+HOLD_MARGIN      = 5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Wall time in seconds after which a detailed route that has not converged stops
+ROUTE_TIME_LIMIT = 2400
+
+# Database that fill and the final views start from: the routed one, or the
+# ECO on it when the routed design misses timing
+FINAL_SOURCE     = 5_2_route
+
+# ------------------------------------------------------------------------------
+# Fill, GDS and views
+# ------------------------------------------------------------------------------
+
+# Fillers of each Vt, so that every gap takes the implant of its neighbours
+FILL_CELLS       = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+PHYSICAL_CELLS   = TAPCELL_ASAP7_75t_R $(FILL_CELLS)
+
+LAYER_TECH       = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS         = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit ships no layout of the SRAMs, so they stay black boxes in the GDS.
+GDS_BLACK_BOXES  = fakeram_.*
+
+VIEW_CORNERS     = ss tt ff
+VIEW_MODES       = func shift
