@@ -19,6 +19,7 @@ EQUIV_JOB     = tools/equiv.yaml.in
 
 # Step hooks, sourced by the stages where they exist
 export HOOK_PLACE = tools/hooks/place.tcl
+export HOOK_CTS   = tools/hooks/cts.tcl
 
 # Signoff helper folder that the SDC sources from
 export SIGNOFF_SDC_DIR = /opt/signoff
