@@ -25,7 +25,7 @@ PYTHON = python3
 SHELL  = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
-.PHONY: all synth floorplan global_place place ci-flow check-floorplan picture equiv \
+.PHONY: all ci ci-function ci-early synth floorplan global_place place ci-flow check-floorplan picture equiv \
         cts route eco final views signoff clean FORCE
 
 all: place
@@ -105,6 +105,33 @@ check-floorplan: $(BUILD)/3_2_scan.odb
 	$(PYTHON) scripts/check_floorplan.py --global-placement $(BUILD)/3_2_scan.def | tee $(REPORTS)/check_floorplan.rpt
 
 ci-flow: check-floorplan
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Function checks of the sign-off command, the flow through global placement
+# with its checks, equivalence of that netlist with the RTL, and the early
+# sign-off of the placed constraints and taps. Every step runs; the target
+# fails if any failed, and the last line counts them.
+CI_STEPS = ci-function ci-flow equiv ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants -j 8 \
+	  --out build/signoff/$(DESIGN_TOP)-function
+
+ci-early: $(BUILD)/3_2_scan.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/3_2_scan.def -j 8 \
+	  --out build/signoff/$(DESIGN_TOP)-early
 
 picture: $(BUILD)/3_3_place.png
 

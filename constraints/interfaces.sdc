@@ -10,6 +10,11 @@ if {![info exists ::timing_view]} {
 }
 set_load 10 [all_outputs]
 
+# Design rules
+# No net drives more than 16 pins. This holds every datapath register to the
+# specification's fanout limit, and layout buffers or clones beyond it.
+set_max_fanout 16 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05

@@ -1,6 +1,8 @@
 run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_um2,cells,note
+place_01_first,2026-12-20,3aa2d88,3_3_place,-8.4,-8.4,,,,13303,20810,first placement of the full design; smp_ready misses by 8.4 ps
 cts_01_tree,2026-12-20,4b530b2-dirty,4_cts,-2.9,-2.9,5.3,,,13461,,first clock tree; SRAM pins on the register tree; port register to smp_ready misses
 route_01_macro_access,2026-12-20,4b530b2-dirty,5_1_grt,21.0,0.0,8.2,0,,,,detailed route stopped: no access to the SRAM pins off the M4 tracks
 route_02_extracted,2026-12-20,4b530b2-dirty,5_2_route,21.3,0.0,3.5,0,0,13613,24370,macros on track; extracted wires read back from SPEF; no ECO needed
 final_01_signoff_timing,2026-12-20,4b530b2-dirty,6_final,21.3,0.0,3.5,0,0,13613,24370,sign-off: shift hold -47.8 ps across the crossings and 25 ports without a buffer
 final_02_flow,2026-12-20,4b530b2-dirty,6_final,26.6,0.0,5.4,0,0,13578,24104,ports buffered; flow repairs hold across the crossings; sign-off slack electrical clocks pass
+signoff_01_whole,2026-12-20,0e13e21,6_final,31.6,0.0,5.5,0,stale GDS,13578,24104,whole sign-off: 22 pass; structure crossings ir mutants fail; DRC and LVS read a stale GDS

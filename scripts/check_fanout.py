@@ -228,7 +228,17 @@ def main():
     print(f"Registers: {len(synthesized)} synthesized ({len(datapath)} datapath), {len(placed) or '-'} placed")
     print(f"{'Register':<56} {'Kind':<8} {'Net':>5} {'Logical':>8} {'Placed':>7}")
     ranked = sorted(synthesized.items(), key=lambda item: (-item[1][1], item[0]))
-    over = [(name, value) for name, value in ranked if value[1] > args.max and not is_control(name)]
+
+    # A register drives the pins on its own output net. With a layout, that net
+    # is judged as placed, where buffers and clones share out the logical
+    # loads; without one, the logical loads of the synthesized netlist are.
+    if placed:
+        over = [(name, value) for name, value in ranked
+                if not is_control(name) and name in placed and placed[name][0] > args.max]
+        judged = "placed loads"
+    else:
+        over = [(name, value) for name, value in ranked if value[1] > args.max and not is_control(name)]
+        judged = "logical loads"
     shown = over + [item for item in ranked[:args.list] if item not in over]
     for name, (direct, logical) in shown:
         kind = "control" if is_control(name) else "datapath"
@@ -243,9 +253,9 @@ def main():
         print(f"Largest placed register net: {worst[0].split('$')[0]} with {worst[1][0]} sinks")
 
     if over:
-        print(f"FAIL {len(over)} datapath registers drive more than {args.max} loads")
+        print(f"FAIL {len(over)} datapath registers drive more than {args.max} {judged}")
         sys.exit(1)
-    print(f"PASS no datapath register drives more than {args.max} loads")
+    print(f"PASS no datapath register drives more than {args.max} {judged}")
 
 
 if __name__ == "__main__":
