@@ -41,3 +41,13 @@ equiv: $(BUILD)/3_2_scan.odb
 	sed -e 's|@TOP@|$(DESIGN_TOP)|' -e "s|@LIBS@|$(foreach lib,$(LIBS_SS),'$(lib)',)|" -e 's|,\]|]|' \
 	  $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
+
+# ------------------------------------------------------------------------------
+# Installed tools
+# ------------------------------------------------------------------------------
+
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  echo "found $$tool"; \
+	done
