@@ -38,4 +38,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CHECK_CLOCKS)] && $::env(CHECK_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# A routed layout is timed on its extracted wires, which the flow writes
+# beside the DEF; a placed one on the placement estimate.
+set extracted [file rootname $::env(CHECK_LAYOUT)].spef
+if {[file exists $extracted]} {
+    read_spef $extracted
+    puts "parasitics: extracted, $extracted"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics: placement estimate"
+}
