@@ -133,6 +133,25 @@ module sdm_tb;
   logic        cfg_ack_before;
   logic [31:0] cfg_rdata_before;
 
+  // Reset handshake of the register port
+  // After a handshake left pending by a clk reset, the pending flag needs 2
+  // cfg_clk edges to be seen, the confirmation at least 2 cycles more, its
+  // release 2 edges to be seen and 1 to drop the confirmation, and the
+  // acknowledge of the first request served then 3 edges to cross back.
+  localparam int LINK_MIN_EDGES      = 10;
+  localparam int CLK_RESET_ACK_EDGES = 6;
+
+  longint      cfg_edge_count;
+  bit          cfg_rst_before;
+  bit          cfg_reset_settled;
+  realtime     cfg_reset_settled_time;
+  bit          link_reset_pending;
+  bit          link_check_armed;
+  longint      link_end_edge;
+  bit          clk_rst_before_cfg;
+  longint      clk_reset_start_edge;
+  bit          ack_low_since_clk_reset;
+
   // Output monitor
   logic        prev_valid    [2];
   logic        prev_ready    [2];
@@ -565,11 +584,33 @@ module sdm_tb;
     reg_write(REG_STATUS, 32'h3F);
   endtask
 
+  // A clk reset that acts after the cfg_clk domain has cleared its own
+  // confirmation leaves the reset handshake to be done after that domain
+  // leaves reset.
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_stage2 === 1'b1) begin
+      if (!cfg_reset_settled) begin
+        cfg_reset_settled      = 1;
+        cfg_reset_settled_time = $realtime;
+      end
+    end else begin
+      cfg_reset_settled = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_stage2 === 1'b1 && cfg_reset_settled && $realtime > cfg_reset_settled_time) begin
+      link_reset_pending = 1;
+    end
+  end
+
   initial begin
     wait (cfg_clk === 1'b1);
     forever begin
       @(posedge cfg_clk);
       #(1.25);
+      cfg_edge_count++;
+      check_link();
       if (!cfg_armed) begin
         if (cfg_rst_stage2 === 1'b1) begin
           cfg_armed = 1;
@@ -596,6 +637,44 @@ module sdm_tb;
       cfg_rdata_before = cfg_rdata;
     end
   end
+
+  task automatic check_link();
+    bit cfg_in_reset;
+    cfg_in_reset = (cfg_rst_stage2 === 1'b1);
+
+    // Acknowledge after both resets
+    if (cfg_in_reset) begin
+      link_check_armed = 0;
+    end else if (cfg_rst_before) begin
+      link_check_armed   = link_reset_pending;
+      link_end_edge      = cfg_edge_count;
+      link_reset_pending = 0;
+    end
+    if (link_check_armed && cfg_ack === 1'b1) begin
+      note($sformatf("register port: first acknowledge %0d cfg_clk edges after the cfg_clk reset ended",
+                     cfg_edge_count - link_end_edge));
+      if (cfg_edge_count - link_end_edge < LINK_MIN_EDGES) begin
+        fail($sformatf("cfg_ack high %0d cfg_clk edges after the cfg_clk reset ended, with the clk reset handshake still to do",
+                       cfg_edge_count - link_end_edge));
+      end
+      link_check_armed = 0;
+    end
+    cfg_rst_before = cfg_in_reset;
+
+    // cfg_ack falls soon after a clk reset takes effect
+    if (rst_stage2 === 1'b1 && !clk_rst_before_cfg) begin
+      clk_reset_start_edge    = cfg_edge_count;
+      ack_low_since_clk_reset = 0;
+    end
+    clk_rst_before_cfg = (rst_stage2 === 1'b1);
+    if (cfg_ack !== 1'b1) begin
+      ack_low_since_clk_reset = 1;
+    end else if (!ack_low_since_clk_reset && clk_reset_start_edge > 0
+                 && cfg_edge_count - clk_reset_start_edge >= CLK_RESET_ACK_EDGES) begin
+      fail($sformatf("cfg_ack still high %0d cfg_clk edges after a clk reset", cfg_edge_count - clk_reset_start_edge));
+      ack_low_since_clk_reset = 1;
+    end
+  endtask
 
   // ===========================================================================
   // Sequencing tasks
@@ -914,6 +993,89 @@ module sdm_tb;
     model.send_mix(stream, 1500, 30);
     wait_inputs_done();
     llr_duty[stream] = 100;
+    wait_drained();
+
+    ring_sweep(stream);
+    queue_refill();
+  endtask
+
+  // Short codewords and slot changes put last words at every ring place. Each
+  // round holds both streams until the ring is full, so that places are
+  // rewritten while older words wait, then drains at random.
+  task automatic ring_sweep(int stream);
+    int lengths [4][2] = '{'{70, 86}, '{68, 88}, '{66, 90}, '{72, 88}};
+    string bank_name [2] = '{"even", "odd"};
+    int    code;
+    int    places;
+
+    model.load_bitmaps(1, 0, 0, 13);
+    wait_inputs_done();
+    for (int round = 0; round < 16; round++) begin
+      code = (round + stream) % 4;
+      config_write(REG_CW0, (code << 20) | (round % 6 == 5 ? 64 : lengths[code][round % 2]));
+      config_write(REG_CW1, (code << 20) | lengths[code][(round + 1) % 2]);
+      llr_hold[0] = 1;
+      llr_hold[1] = 1;
+      while (smp_ready_low_run < 40) begin
+        if (model.smp_queue.size() < 50) begin
+          model.send_spread(50, 35, 20, 0, 1);
+        end
+        @(posedge clk);
+      end
+      model.smp_queue.delete();
+      for (int t = 0; t < 2; t++) begin
+        llr_duty[t] = model.random_range(20, 80);
+        llr_hold[t] = 0;
+      end
+      wait_drained();
+    end
+    llr_duty[0] = 100;
+    llr_duty[1] = 100;
+
+    for (int t = 0; t < 2; t++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        places = model.ring_last_places(t, bank);
+        note($sformatf("llr%0d: last words read from the ring at %0d of 256 %s places", t, places,
+                       bank_name[bank]));
+        if (places < 256) begin
+          fail($sformatf("stimulus: llr%0d last words missed %0d %s ring places", t, 256 - places,
+                         bank_name[bank]));
+        end
+      end
+    end
+  endtask
+
+  // Overlapped input at 256QAM completes a word on each stream every second
+  // cycle in groups of three. Short holds fill the queue and leave a word or
+  // two in the ring, which the reader then takes between completions until
+  // the queue runs empty.
+  task automatic queue_refill();
+    bit done;
+
+    config_write(REG_CW0, (3 << 20) | 1536);
+    config_write(REG_CW1, (3 << 20) | 1536);
+    done = 0;
+    fork
+      begin
+        for (int i = 0; i < 3000; i++) begin
+          if (model.chance(3)) begin
+            model.send_idle(model.random_range(1, 3));
+          end
+          model.send_class(CLASS_BOTH, 0, 32, 63);
+        end
+        wait_inputs_done();
+        done = 1;
+      end
+      begin
+        while (!done) begin
+          wait_cycles(model.junk_range(15, 40));
+          llr_hold[model.junk_range(0, 1)] = 1;
+          wait_cycles(model.junk_range(10, 13));
+          llr_hold[0] = 0;
+          llr_hold[1] = 0;
+        end
+      end
+    join
     wait_drained();
   endtask
 
@@ -1257,6 +1419,25 @@ module sdm_tb;
     end
     wait_drained();
     check_all_registers();
+
+    // clk reset inside a cfg_clk reset, then across its end, with a request
+    // in the first cfg_clk cycle after both
+    for (int overlap = 0; overlap < 2; overlap++) begin
+      fork
+        cfg_reset(overlap ? 4 : 8);
+        begin
+          wait (cfg_rst_stage2 === 1'b1);
+          wait_cycles(8);
+          clk_reset(overlap ? 20 : 4);
+        end
+      join
+      wait (cfg_rst_stage2 === 1'b0 && rst_stage2 === 1'b0);
+      reg_check(REG_CW0);
+      check_all_registers();
+    end
+    restore_config();
+    model.send_random(500, 0, 0, 272, 0);
+    wait_drained();
   endtask
 
   // ===========================================================================
@@ -1481,31 +1662,41 @@ module sdm_tb;
   // ===========================================================================
 
   task automatic initialize();
-    edge_count        = 0;
-    checks_armed      = 0;
-    cfg_armed         = 0;
-    rst_stage1        = 1'b0;
-    rst_stage2        = 1'b0;
-    cfg_rst_stage1    = 1'b0;
-    cfg_rst_stage2    = 1'b0;
-    rst_before        = 0;
-    reset_end_edge    = 0;
-    smp_current       = '{iq: '0, sym: '0, sc: '0, idle: 0};
-    smp_presented     = 0;
-    smp_idle          = 0;
-    smp_hold          = 0;
-    tbl_current       = '{addr: '0, data: '0, idle: 0};
-    tbl_presented     = 0;
-    tbl_idle          = 0;
-    tbl_pending       = 0;
-    tbl_accept_edge   = 0;
-    cfg_issued        = 0;
-    cfg_done          = 0;
-    cfg_last_read     = '0;
-    cfg_access_reset  = 0;
-    cfg_ack_before    = 1'b0;
-    cfg_rdata_before  = '0;
-    smp_ready_low_run = 0;
+    edge_count              = 0;
+    checks_armed            = 0;
+    cfg_armed               = 0;
+    cfg_edge_count          = 0;
+    cfg_rst_before          = 0;
+    cfg_reset_settled       = 0;
+    cfg_reset_settled_time  = 0;
+    link_reset_pending      = 0;
+    link_check_armed        = 0;
+    link_end_edge           = 0;
+    clk_rst_before_cfg      = 0;
+    clk_reset_start_edge    = 0;
+    ack_low_since_clk_reset = 1;
+    rst_stage1              = 1'b0;
+    rst_stage2              = 1'b0;
+    cfg_rst_stage1          = 1'b0;
+    cfg_rst_stage2          = 1'b0;
+    rst_before              = 0;
+    reset_end_edge          = 0;
+    smp_current             = '{iq: '0, sym: '0, sc: '0, idle: 0};
+    smp_presented           = 0;
+    smp_idle                = 0;
+    smp_hold                = 0;
+    tbl_current             = '{addr: '0, data: '0, idle: 0};
+    tbl_presented           = 0;
+    tbl_idle                = 0;
+    tbl_pending             = 0;
+    tbl_accept_edge         = 0;
+    cfg_issued              = 0;
+    cfg_done                = 0;
+    cfg_last_read           = '0;
+    cfg_access_reset        = 0;
+    cfg_ack_before          = 1'b0;
+    cfg_rdata_before        = '0;
+    smp_ready_low_run       = 0;
     for (int t = 0; t < 2; t++) begin
       llr_hold[t]      = 0;
       llr_duty[t]      = 100;

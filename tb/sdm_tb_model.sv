@@ -76,6 +76,12 @@ package sdm_tb_model_pkg;
     longint          words_strict  [2];
     longint          both_capture_edge;
 
+    // Ring use: a stream's words fill its 512-word ring in order from a reset
+    int              ring_place     [2];
+    longint          recent_out     [2][4];
+    bit              ring_last_seen [2][512];
+    int              spread_parity;
+
     // Statistics
     longint          captures;
     longint          layers;
@@ -113,6 +119,7 @@ package sdm_tb_model_pkg;
       first_capture_time = 0;
       any_capture        = 0;
       latency_figure     = -1;
+      spread_parity      = 0;
       for (int c = 0; c < 4; c++) begin
         class_count[c] = 0;
         mask_hits[c]   = 0;
@@ -121,6 +128,13 @@ package sdm_tb_model_pkg;
         words_out[t]    = 0;
         words_strict[t] = 0;
         cw_number[t]    = 0;
+        ring_place[t]   = 0;
+        for (int i = 0; i < 4; i++) begin
+          recent_out[t][i] = -1;
+        end
+        for (int place = 0; place < 512; place++) begin
+          ring_last_seen[t][place] = 0;
+        end
         for (int q = 0; q < 4; q++) begin
           qm_layers[t][q] = 0;
         end
@@ -189,6 +203,10 @@ package sdm_tb_model_pkg;
 
     function int random_range(int low, int high);
       return low + int'(longint'(random32()) % longint'(high - low + 1));
+    endfunction
+
+    function int junk_range(int low, int high);
+      return low + int'(longint'(junk32()) % longint'(high - low + 1));
     endfunction
 
     function bit chance(int percent);
@@ -431,7 +449,9 @@ package sdm_tb_model_pkg;
       word.capture_edge = capture_edge;
       word.codeword     = cw_number[t];
       word.index        = cw_index[t];
+      word.place        = ring_place[t];
       cw_index[t]++;
+      ring_place[t] = (ring_place[t] + 1) % 512;
       if (t == 0) begin
         expected0.push_back(word);
       end else begin
@@ -578,6 +598,7 @@ package sdm_tb_model_pkg;
         cw_parity[t]     = 0;
         last_out_edge[t] = 0;
         strict[t]        = 1;
+        ring_place[t]    = 0;
       end
       expected0.delete();
       expected1.delete();
@@ -686,6 +707,15 @@ package sdm_tb_model_pkg;
       return count;
     endfunction
 
+    function int ring_last_places(int t, int bank);
+      int count;
+      count = 0;
+      for (int place = bank; place < 512; place += 2) begin
+        count += ring_last_seen[t][place];
+      end
+      return count;
+    endfunction
+
     function int expected_size(int t);
       return (t == 0) ? expected0.size() : expected1.size();
     endfunction
@@ -702,6 +732,11 @@ package sdm_tb_model_pkg;
       end else begin
         word = expected1.pop_front();
       end
+      // A word that met four older words still held could not take the direct path.
+      if (recent_out[t][words_out[t] % 4] >= word.write_edge && word.last) begin
+        ring_last_seen[t][word.place] = 1;
+      end
+      recent_out[t][words_out[t] % 4] = out_edge;
       words_out[t]++;
       if (data !== word.data || last !== word.last) begin
         fail($sformatf("llr%0d codeword %0d word %0d: got %016h last %0b, expected %016h last %0b",
@@ -901,6 +936,26 @@ package sdm_tb_model_pkg;
       for (int i = 0; i < count; i++) begin
         kind = (i % 2 == 0) ? kind_a : kind_b;
         send_class(kind, 0, rb_low[kind], rb_high[kind]);
+      end
+    endfunction
+
+    // Single and overlapped elements on both streams; a slot change closes
+    // the open codewords.
+    function void send_spread(int count, int both_pct, int change_pct, int idle_pct, int idle_max);
+      for (int i = 0; i < count; i++) begin
+        if (chance(idle_pct)) begin
+          send_idle(random_range(1, idle_max));
+        end
+        if (chance(change_pct)) begin
+          spread_parity = 1 - spread_parity;
+        end
+        if (chance(both_pct)) begin
+          send_class(CLASS_BOTH, spread_parity, 32, 63);
+        end else if (chance(50)) begin
+          send_class(CLASS_SINGLE0, spread_parity, 0, 31);
+        end else begin
+          send_class(CLASS_SINGLE1, spread_parity, 64, 95);
+        end
       end
     endfunction
 

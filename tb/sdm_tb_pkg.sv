@@ -64,6 +64,7 @@ package sdm_tb_pkg;
     longint      capture_edge;
     int          codeword;
     int          index;
+    int          place;
   } word_t;
 
   typedef struct {
