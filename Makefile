@@ -207,7 +207,7 @@ $(BUILD)/6_final.gds.sha256: $(BUILD)/6_final.odb flow/stream_gds.py FORCE
 	$(call stamp,"$(LAYER_TECH) $(CELL_GDS) $(GDS_BLACK_BOXES)")
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.gds.sha256
-	klayout -zz -r flow/stream_gds.py -rd tech=$(LAYER_TECH) -rd tech_lef=$(TECH_LEF) \
+	klayout -zz -r flow/stream_gds.py -rd tech=$(LAYER_TECH) -rd tech_lef=$(TECH_LEF) -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" \
 	  -rd def_file=$(BUILD)/6_final.def -rd top=$(DESIGN_TOP) -rd cells="$(CELL_GDS)" \
 	  -rd allow_empty='$(GDS_BLACK_BOXES)' -rd out=$@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 

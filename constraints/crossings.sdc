@@ -6,16 +6,16 @@
 # cfg_clk to clk
 # ------------------------------------------------------------------------------
 
-# Request, confirmation and reset status reach clk through two-flop
-# synchronizers. The bound holds each wire to one clk period.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# Request, confirmation and reset status leave cfg_clk registers and reach clk
+# through two-flop synchronizers. The bound holds each wire to one clk period.
+set_max_delay 889 -ignore_clock_latency -from [all_registers -clock cfg_clk] -to [get_clocks clk]
 
 # Address, direction and write data are launched one cfg_clk period before the
 # registered request, and clk reads them only under the synchronized request.
-# A path within one cfg_clk period keeps them ahead of that request. The bound
-# goes through the ports, so that they stay inputs of cfg_clk and their
-# capture counts as qualified by the request synchronizer.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks cfg_clk] -through [get_ports {cfg_write cfg_addr* cfg_wdata*}] -to [get_clocks clk]
+# A path within one cfg_clk period keeps them ahead of that request. These
+# inputs are the only other paths from cfg_clk to clk, and they stay inputs of
+# cfg_clk, so that their capture counts as qualified by that synchronizer.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # ------------------------------------------------------------------------------
 # clk to cfg_clk

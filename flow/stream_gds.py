@@ -2,7 +2,7 @@
 # stream_gds.py  Final DEF merged with the cell layouts into GDS
 # ------------------------------------------------------------------------------
 
-# Run as: klayout -zz -r flow/stream_gds.py -rd tech=LYT -rd tech_lef=LEF
+# Run as: klayout -zz -r flow/stream_gds.py -rd tech=LYT -rd tech_lef=LEF -rd lefs="LEF ..."
 #   -rd def_file=DEF -rd top=NAME -rd cells="GDS ..." -rd allow_empty=REGEX -rd out=GDS
 
 import re
@@ -17,8 +17,10 @@ def main():
     options = technology.load_layout_options
 
     # The technology file names its LEF relative to the DEF's folder, and a DEF
-    # read elsewhere would lose its vias. The LEF is given by its full path.
-    options.lefdef_config.lef_files = [tech_lef]
+    # read elsewhere would lose its vias. The LEFs are given by their full paths.
+    # The cell LEFs give each cell's size, without which a flipped row (FS) is
+    # placed one row height too low.
+    options.lefdef_config.lef_files = [tech_lef] + lefs.split()
 
     layout = pya.Layout()
     layout.read(def_file, options)
