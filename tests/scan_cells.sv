@@ -52,3 +52,57 @@ module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
   always_latch if (!CLK) open_gate = ENA | SE;
   assign GCLK = CLK & open_gate;
 endmodule
+
+module ICGx2_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open_gate;
+  always_latch if (!CLK) open_gate = ENA | SE;
+  assign GCLK = CLK & open_gate;
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open_gate;
+  always_latch if (!CLK) open_gate = ENA | SE;
+  assign GCLK = CLK & open_gate;
+endmodule
+
+module ICGx3_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open_gate;
+  always_latch if (!CLK) open_gate = ENA | SE;
+  assign GCLK = CLK & open_gate;
+endmodule
+
+module ICGx4_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open_gate;
+  always_latch if (!CLK) open_gate = ENA | SE;
+  assign GCLK = CLK & open_gate;
+endmodule
+
+module ICGx4DC_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open_gate;
+  always_latch if (!CLK) open_gate = ENA | SE;
+  assign GCLK = CLK & open_gate;
+endmodule
+
+module ICGx5_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open_gate;
+  always_latch if (!CLK) open_gate = ENA | SE;
+  assign GCLK = CLK & open_gate;
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open_gate;
+  always_latch if (!CLK) open_gate = ENA | SE;
+  assign GCLK = CLK & open_gate;
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open_gate;
+  always_latch if (!CLK) open_gate = ENA | SE;
+  assign GCLK = CLK & open_gate;
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open_gate;
+  always_latch if (!CLK) open_gate = ENA | SE;
+  assign GCLK = CLK & open_gate;
+endmodule
