@@ -7,7 +7,8 @@ SIM_RUN      = $(SIM) sim --build-threads $(FLOW_THREADS) --seed 1
 SIM_MODELS   = rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv
 KIT_MODELS   = $(foreach group,AO OA SIMPLE INVBUF,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
                $(PLATFORM_DIR)/verilog/stdcell/empty.v
-SCAN_NETLIST ?= $(BUILD)/3_2_scan.v
+# The final netlist once it exists, else the stitched one
+SCAN_NETLIST ?= $(lastword $(wildcard $(BUILD)/3_2_scan.v $(BUILD)/6_final.v))
 
 # ------------------------------------------------------------------------------
 # RTL probes
