@@ -5,4 +5,6 @@ route_01_macro_access,2026-12-20,4b530b2-dirty,5_1_grt,21.0,0.0,8.2,0,,,,detaile
 route_02_extracted,2026-12-20,4b530b2-dirty,5_2_route,21.3,0.0,3.5,0,0,13613,24370,macros on track; extracted wires read back from SPEF; no ECO needed
 final_01_signoff_timing,2026-12-20,4b530b2-dirty,6_final,21.3,0.0,3.5,0,0,13613,24370,sign-off: shift hold -47.8 ps across the crossings and 25 ports without a buffer
 final_02_flow,2026-12-20,4b530b2-dirty,6_final,26.6,0.0,5.4,0,0,13578,24104,ports buffered; flow repairs hold across the crossings; sign-off slack electrical clocks pass
-signoff_01_whole,2026-12-20,0e13e21,6_final,31.6,0.0,5.5,0,stale GDS,13578,24104,whole sign-off: 22 pass; structure crossings ir mutants fail; DRC and LVS read a stale GDS
+signoff_01_whole,2026-12-20,0e13e21,6_final,31.6,0.0,5.5,0,GDS rows misplaced,13578,24104,whole sign-off: 22 pass; structure crossings ir mutants fail; DRC and LVS failed on the GDS (see signoff_02)
+signoff_02_whole,2026-12-20,66f8280,6_final,37.6,0.0,8.3,0,GDS rows misplaced,13594,,whole sign-off: 25 pass; ir crossings mutants pass; DRC and LVS read flipped rows one row low; one exception matches no path
+signoff_03_whole,2026-12-20,b55fb21,6_final,38.0,0.0,7.4,0,0,13575,24359,SIGNOFF PASS: 28 checks pass in both modes at SS TT FF; IR 1.30%; power 62.1 mW

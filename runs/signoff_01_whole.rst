@@ -47,9 +47,10 @@ synthesized cells, die 25,718 um2.
 - ir: the M8 and M9 straps had a pitch of 32.4 um, so the last strap pair
   stood at about x = 166 um and the codeword SRAMs at the east edge, each
   1.5 mW, were fed sideways through M7 and below.
-- drc and lvs: the GDS was streamed before the last rebuild of the final
-  database, and its make rule had not been run again. Every DRC marker
-  judged lay where the stale GDS put cells over the new placement.
+- drc and lvs: the GDS was older than the final database, and its make
+  rule had not been run again, so it was taken for stale. That diagnosis
+  was wrong: runs/signoff_02_whole found the same failure on a fresh GDS
+  and its real cause, flipped rows placed one row height low by the merge.
 - mutants: six survivors, five of them in the ring's last-flag store and the
   reader's clock-gate enable; the bench gets better tests for them.
 - record: runs/signoff.csv is written by a recorded run once the design
