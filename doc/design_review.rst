@@ -6,131 +6,124 @@ Abancay-SDM design review
 1 Findings
 --------------
 
-The plan was reviewed before design work by readers who had no part in it and
-who worked concrete cases through it against the requirements. The first
-reading gave findings R1 to R13 and a second reading S1 to S5. The Abancay-SDM
-specification carries every fix. Each finding is covered by a run of the
-testbench (workload, classes, overlap, stall0, stall1, tables, regs, reset_clk,
-reset_cfg, illegal or random, named alone in the table), an assertion in the
-RTL, or a flow or sign-off run whose record is in runs/. The results are filled
-in as the runs are made. The findings are listed below.
+The plan was checked before design work by working concrete cases through it
+against the requirements. A first reading gave findings R1 to R13 and a second
+reading S1 to S5. The Abancay-SDM specification carries every fix. Each finding
+is covered by a run of the testbench (workload, classes, overlap, stall0,
+stall1, tables, regs, reset_clk, reset_cfg, illegal or random), an assertion in
+the RTL, or a flow or sign-off run whose record is in runs/. The result column
+names the run that covered each finding. The findings are listed below.
 
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| ID  | Failing case                | Severity | Fix                       | Cover               | Result      |
-+=====+=============================+==========+===========================+=====================+=============+
-| R1  | In a run of overlapped      | high     | One-entry port register.  | Latency assertion   | not run yet |
-|     | elements behind a two-entry |          | smp_ready falls in the    | (classes, overlap,  |             |
-|     | port register, capture to   |          | cycle after an overlapped | workload). Placed   |             |
-|     | write took 12, 13 and 14    |          | capture                   | timing at SS of     |             |
-|     | cycles                      |          |                           | bitmap read to      |             |
-|     |                             |          |                           | smp_ready, runs/    |             |
-|     |                             |          |                           | record              |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R2  | Write combining at QPSK     | high     | Every symbol writes its   | Latency assertion.  | not run yet |
-|     | wrote a symbol's bits 17    |          | words at its fixed edge.  | Assertion of one    |             |
-|     | cycles after capture, and   |          | A completed word bypasses | access per ring     |             |
-|     | 22 in an overlap run        |          | the ring when no older    | macro per cycle     |             |
-|     |                             |          | word waits                | (workload)          |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R3  | A skipped write lost an     | medium   | No write is skipped       | overlap at every    | not run yet |
-|     | earlier symbol's bits when  |          |                           | modulation order,   |             |
-|     | the covering symbol read    |          |                           | words against the   |             |
-|     | the word too late           |          |                           | model               |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R4  | A clk reset kept a written  | high     | Clock-gate enables ORed   | reset_clk           | not run yet |
-|     | modulation order behind the |          | with the synchronized     | (registers read     |             |
-|     | register file's clock gate, |          | reset. Valid bits and     | after a reset in    |             |
-|     | and llrN_valid stayed       |          | control state reset       | mid-traffic).       |             |
-|     | unknown after reset         |          |                           | Four-state reset    |             |
-|     |                             |          |                           | simulation          |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R5  | In the first reset cycle    | medium   | Handshake outputs ANDed   | reset_clk,          | not run yet |
-|     | smp_ready still came from   |          | with the inverse of their | reset_cfg, with an  |             |
-|     | its flop, and the sender    |          | domain's synchronized     | assertion that no   |             |
-|     | counted an element that was |          | reset                     | handshake completes |             |
-|     | dropped                     |          |                           | in reset            |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R6  | A clk reset during a read   | high     | Read-data hold register   | reset_clk,          | not run yet |
-|     | let cfg_ack rise 7 ns into  |          | on clk. Each domain's     | reset_cfg (reset    |             |
-|     | the reset. A cfg_clk reset  |          | reset synchronized into   | during a read and a |             |
-|     | did not reach the request   |          | the other. cfg_ack low    | write, access in    |             |
-|     | synchronizer                |          | after a clk reset until a | the first cycle     |             |
-|     |                             |          | request is served afresh  | after each reset)   |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R7  | A tag with RB 400 read an   | medium   | Tags out of range retire  | illegal             | not run yet |
-|     | unloaded bitmap row and     |          | as unscheduled and loads  |                     |             |
-|     | made the writer's pointer   |          | to tables 6 and 7 are     |                     |             |
-|     | unknown. Tables 6 and 7 had |          | dropped, each with a      |                     |             |
-|     | no outcome                  |          | sticky bit. Unmapped      |                     |             |
-|     |                             |          | registers read 0          |                     |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R8  | Length 22 at 256QAM touched | medium   | Length at least 64 and a  | illegal, stall1     | not run yet |
-|     | two odd words in one cycle, |          | multiple of Qm, or        | (stream held until  |             |
-|     | length 4 overran the ring   |          | rejected with a sticky    | the ring fills)     |             |
-|     | reserve, and a change in    |          | bit. Taken at each        |                     |             |
-|     | mid-codeword was never      |          | codeword start. Ring      |                     |             |
-|     | matched                     |          | reserve of 32 words       |                     |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R9  | The kit's SRAM models OR a  | medium   | Own overwrite model       | workload (42 laps   | not run yet |
-|     | write into the old word,    |          | behind the SRAM wrappers, | of the TRP0 ring,   |             |
-|     | which corrupts ring laps    |          | in every simulation and   | bitmap reloads),    |             |
-|     | and reloaded bitmap rows in |          | in sign-off               | tables              |             |
-|     | simulation                  |          |                           |                     |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R10 | With LANES = 2 the two      | medium   | In the two-lane build     | Simulation of the   | not run yet |
-|     | layers of an overlapped     |          | every first row is        | two-lane build if   |             |
-|     | element finished two cycles |          | delayed one register      | it is synthesized.  |             |
-|     | apart                       |          | after the lane sum        | The block is built  |             |
-|     |                             |          |                           | with LANES = 4      |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R11 | Seven arithmetic stages     | medium   | Four arithmetic stages,   | Stage-balance       | not run yet |
-|     | filled only 50 to 61% of    |          | five if placed wires need | script on placed    |             |
-|     | the period, under the 70%   |          | them                      | timing at SS, runs/ |             |
-|     | floor                       |          |                           | record              |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R12 | Bitmap read to the north    | medium   | Banks addressed from the  | Placed timing at SS | not run yet |
-|     | bank address pins took      |          | issue register one edge   | and hold at FF on   |             |
-|     | about 400 ps of 542 ps,     |          | later                     | the bank inputs,    |             |
-|     | leaving too little for hold |          |                           | runs/ record        |             |
-|     | buffers                     |          |                           |                     |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| R13 | North-east ring clock pins  | medium   | Macros flipped in either  | Insertion and skew  | not run yet |
-|     | 240 um from the root put    |          | axis and never rotated,   | script at every     |             |
-|     | insertion at 325 to 340 ps  |          | pins toward the centre.   | placed run, runs/   |             |
-|     | against the 350 ps cap      |          | Trunk on the upper layers | record              |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| S1  | cfg_req went straight into  | high     | cfg_req registered on     | reset_cfg, regs.    | not run yet |
-|     | the clk synchronizer while  |          | cfg_clk first, so the     | Crossing check of   |             |
-|     | cfg_addr and cfg_wdata may  |          | request reaches clk one   | sign-off. Timing    |             |
-|     | settle 2.5 ns after the     |          | cfg_clk period after      | bound on the cfg    |             |
-|     | cfg_clk edge, so an access  |          | address and data were     | inputs, runs/       |             |
-|     | could use data that had not |          | launched                  | record              |             |
-|     | arrived                     |          |                           |                     |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| S2  | After a short clk reset the | high     | Pending and confirm       | reset_clk           | not run yet |
-|     | clk side served an old      |          | handshake after a clk     |                     |             |
-|     | request again while the     |          | reset. Nothing is served  |                     |             |
-|     | requester changed the bus,  |          | until the cfg side has    |                     |             |
-|     | an unrequested write        |          | held cfg_ack low for two  |                     |             |
-|     |                             |          | cycles and confirmed      |                     |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| S3  | After one short LLR stall   | medium   | Drain hold. Input held    | stall0, stall1      | not run yet |
-|     | at 256QAM every word passed |          | while a ring's backlog is |                     |             |
-|     | through the ring, with 0.5  |          | 4 words or more and its   |                     |             |
-|     | reads per cycle against     |          | stream is ready, until    |                     |             |
-|     | 0.75 words completed, and   |          | the backlog is empty      |                     |             |
-|     | throughput stayed near 0.8  |          |                           |                     |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| S4  | Length and Qm written       | medium   | Modulation order and      | illegal             | not run yet |
-|     | separately let a codeword   |          | length in one register    |                     |             |
-|     | start with a pair that does |          | (CW_CFG), checked at each |                     |             |
-|     | not fit (64 at 256QAM, then |          | write and taken together  |                     |             |
-|     | 64QAM)                      |          | at the first symbol       |                     |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
-| S5  | One missing element left a  | high     | A new slot parity closes  | illegal             | not run yet |
-|     | codeword open across a slot |          | an open codeword. Partial |                     |             |
-|     | and misaligned every later  |          | word sent as last, sticky |                     |             |
-|     | codeword until reset        |          | bit, new codeword on the  |                     |             |
-|     |                             |          | next word                 |                     |             |
-+-----+-----------------------------+----------+---------------------------+---------------------+-------------+
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| ID  | Failing case                    | Severity | Fix                           | Cover                 | Result              |
++=====+=================================+==========+===============================+=======================+=====================+
+| R1  | In a run of overlapped elements | high     | One-entry port register.      | Latency assertion     | pass: latency 10    |
+|     | behind a two-entry port         |          | smp_ready falls in the cycle  | (classes, overlap,    | cycles for every    |
+|     | register, capture to write took |          | after an overlapped capture   | workload). Placed     | element in all      |
+|     | 12, 13 and 14 cycles            |          |                               | timing at SS of       | twelve runs and the |
+|     |                                 |          |                               | bitmap read to        | own latency check;  |
+|     |                                 |          |                               | smp_ready, runs/      | smp_ready path      |
+|     |                                 |          |                               | record                | +38.0 ps at SS      |
+|     |                                 |          |                               |                       | (signoff_03)        |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R2  | Write combining at QPSK wrote a | high     | Every symbol writes its words | Latency assertion.    | pass: both          |
+|     | symbol's bits 17 cycles after   |          | at its fixed edge. A          | Assertion of one      | assertions hold in  |
+|     | capture, and 22 in an overlap   |          | completed word bypasses the   | access per ring macro | all twelve runs     |
+|     | run                             |          | ring when no older word waits | per cycle (workload)  | (signoff_03)        |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R3  | A skipped write lost an earlier | medium   | No write is skipped           | overlap at every      | pass: overlap and   |
+|     | symbol's bits when the covering |          |                               | modulation order,     | the stall runs      |
+|     | symbol read the word too late   |          |                               | words against the     | match the model     |
+|     |                                 |          |                               | model                 | word for word       |
+|     |                                 |          |                               |                       | (signoff_03)        |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R4  | A clk reset kept a written      | high     | Clock-gate enables ORed with  | reset_clk (registers  | pass: reset_clk     |
+|     | modulation order behind the     |          | the synchronized reset. Valid | read after a reset in | (signoff_03); own   |
+|     | register file's clock gate, and |          | bits and control state reset  | mid-traffic).         | four-state reset    |
+|     | llrN_valid stayed unknown after |          |                               | Four-state reset      | check passes after  |
+|     | reset                           |          |                               | simulation            | llrN_last was       |
+|     |                                 |          |                               |                       | qualified by        |
+|     |                                 |          |                               |                       | llrN_valid          |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R5  | In the first reset cycle        | medium   | Handshake outputs ANDed with  | reset_clk, reset_cfg, | pass: reset_clk,    |
+|     | smp_ready still came from its   |          | the inverse of their domain's | with an assertion     | reset_cfg           |
+|     | flop, and the sender counted an |          | synchronized reset            | that no handshake     | (signoff_03)        |
+|     | element that was dropped        |          |                               | completes in reset    |                     |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R6  | A clk reset during a read let   | high     | Read-data hold register on    | reset_clk, reset_cfg  | pass: reset_clk,    |
+|     | cfg_ack rise 7 ns into the      |          | clk. Each domain's reset      | (reset during a read  | reset_cfg           |
+|     | reset. A cfg_clk reset did not  |          | synchronized into the other.  | and a write, access   | (signoff_03)        |
+|     | reach the request synchronizer  |          | cfg_ack low after a clk reset | in the first cycle    |                     |
+|     |                                 |          | until a request is served     | after each reset)     |                     |
+|     |                                 |          | afresh                        |                       |                     |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R7  | A tag with RB 400 read an       | medium   | Tags out of range retire as   | illegal               | pass: illegal       |
+|     | unloaded bitmap row and made    |          | unscheduled and loads to      |                       | (signoff_03)        |
+|     | the writer's pointer unknown.   |          | tables 6 and 7 are dropped,   |                       |                     |
+|     | Tables 6 and 7 had no outcome   |          | each with a sticky bit.       |                       |                     |
+|     |                                 |          | Unmapped registers read 0     |                       |                     |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R8  | Length 22 at 256QAM touched two | medium   | Length at least 64 and a      | illegal, stall1       | pass: illegal,      |
+|     | odd words in one cycle, length  |          | multiple of Qm, or rejected   | (stream held until    | stall1 (signoff_03) |
+|     | 4 overran the ring reserve, and |          | with a sticky bit. Taken at   | the ring fills)       |                     |
+|     | a change in mid-codeword was    |          | each codeword start. Ring     |                       |                     |
+|     | never matched                   |          | reserve of 32 words           |                       |                     |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R9  | The kit's SRAM models OR a      | medium   | Own overwrite model behind    | workload (42 laps of  | pass: workload,     |
+|     | write into the old word, which  |          | the SRAM wrappers, in every   | the TRP0 ring, bitmap | tables (signoff_03) |
+|     | corrupts ring laps and reloaded |          | simulation and in sign-off    | reloads), tables      |                     |
+|     | bitmap rows in simulation       |          |                               |                       |                     |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R10 | With LANES = 2 the two layers   | medium   | In the two-lane build every   | Simulation of the     | not run: the        |
+|     | of an overlapped element        |          | first row is delayed one      | two-lane build if it  | two-lane build is   |
+|     | finished two cycles apart       |          | register after the lane sum   | is synthesized. The   | not synthesized     |
+|     |                                 |          |                               | block is built with   |                     |
+|     |                                 |          |                               | LANES = 4             |                     |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R11 | Seven arithmetic stages filled  | medium   | Four arithmetic stages, five  | Stage-balance script  | pass: 85.2 to 92.2% |
+|     | only 50 to 61% of the period,   |          | if placed wires need them     | on placed timing at   | on the final layout |
+|     | under the 70% floor             |          |                               | SS, runs/ record      | (own check,         |
+|     |                                 |          |                               |                       | signoff_03 layout)  |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R12 | Bitmap read to the north bank   | medium   | Banks addressed from the      | Placed timing at SS   | pass: setup +38.0   |
+|     | address pins took about 400 ps  |          | issue register one edge later | and hold at FF on the | ps at SS, hold +7.4 |
+|     | of 542 ps, leaving too little   |          |                               | bank inputs, runs/    | ps at FF over the   |
+|     | for hold buffers                |          |                               | record                | block (signoff_03)  |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| R13 | North-east ring clock pins 240  | medium   | Macros flipped in either axis | Insertion and skew    | pass: 221.0 ps at   |
+|     | um from the root put insertion  |          | and never rotated, pins       | script at every       | most, 60.8 ps skew  |
+|     | at 325 to 340 ps against the    |          | toward the centre. Trunk on   | placed run, runs/     | (own check,         |
+|     | 350 ps cap                      |          | the upper layers              | record                | signoff_03 layout)  |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| S1  | cfg_req went straight into the  | high     | cfg_req registered on cfg_clk | reset_cfg, regs.      | pass: crossings     |
+|     | clk synchronizer while cfg_addr |          | first, so the request reaches | Crossing check of     | check, reset_cfg,   |
+|     | and cfg_wdata may settle 2.5 ns |          | clk one cfg_clk period after  | sign-off. Timing      | regs (signoff_03)   |
+|     | after the cfg_clk edge, so an   |          | address and data were         | bound on the cfg      |                     |
+|     | access could use data that had  |          | launched                      | inputs, runs/ record  |                     |
+|     | not arrived                     |          |                               |                       |                     |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| S2  | After a short clk reset the clk | high     | Pending and confirm handshake | reset_clk             | pass: reset_clk and |
+|     | side served an old request      |          | after a clk reset. Nothing is |                       | the reset_cfg       |
+|     | again while the requester       |          | served until the cfg side has |                       | bounds (signoff_03) |
+|     | changed the bus, an unrequested |          | held cfg_ack low for two      |                       |                     |
+|     | write                           |          | cycles and confirmed          |                       |                     |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| S3  | After one short LLR stall at    | medium   | Drain hold. Input held while  | stall0, stall1        | pass: stall0,       |
+|     | 256QAM every word passed        |          | a ring's backlog is 4 words   |                       | stall1; rate 0.9995 |
+|     | through the ring, with 0.5      |          | or more and its stream is     |                       | once the backlog    |
+|     | reads per cycle against 0.75    |          | ready, until the backlog is   |                       | drains (signoff_03) |
+|     | words completed, and throughput |          | empty                         |                       |                     |
+|     | stayed near 0.8                 |          |                               |                       |                     |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| S4  | Length and Qm written           | medium   | Modulation order and length   | illegal               | pass: illegal       |
+|     | separately let a codeword start |          | in one register (CW_CFG),     |                       | (signoff_03)        |
+|     | with a pair that does not fit   |          | checked at each write and     |                       |                     |
+|     | (64 at 256QAM, then 64QAM)      |          | taken together at the first   |                       |                     |
+|     |                                 |          | symbol                        |                       |                     |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| S5  | One missing element left a      | high     | A new slot parity closes an   | illegal               | pass: illegal       |
+|     | codeword open across a slot and |          | open codeword. Partial word   |                       | (signoff_03)        |
+|     | misaligned every later codeword |          | sent as last, sticky bit, new |                       |                     |
+|     | until reset                     |          | codeword on the next word     |                       |                     |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
 

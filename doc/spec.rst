@@ -515,16 +515,18 @@ gates and synchronizers behind wrappers.
 
 Size and throughput move most with the lane count. Four lanes are planned, and
 2 to 4 are accepted, with a throughput of LANES / 4 layer symbols per cycle. The
-first synthesis decides. The block is built with LANES = 4, and the 2-lane
-build, which takes two cycles per row and delays every first row by one
-register after the lane sum so that the second layer still follows one cycle
-later, is not built.
+first synthesis decides. It gave 19,786 cells with four lanes (runs/, row
+place_01_first), well under the estimate of about 50,000, so the block is built
+with LANES = 4, the largest accepted count. The 2-lane build, which takes two
+cycles per row and delays every first row by one register after the lane sum
+so that the second layer still follows one cycle later, is not built.
 
-Cell count at first synthesis: see runs/.
-
-Registers that broadcast (element class, modulation order, weight row, scale)
-are cloned per lane pair, so that no datapath register drives more than 16
-loads. Each clone is written in the RTL and justified by placed timing.
+Registers that broadcast (weight row, scale, samples, the bitmap bit select)
+are cloned in the RTL per lane pair or per bitmap. The constraints limit the
+fanout of every net to 16, so layout buffers or clones any register beyond
+that, and no datapath register drives more than 16 loads on its placed output
+net. The weight-row broadcast meets timing with these clones (runs/, record
+signoff_03_whole).
 
 ------------------
 13 Floorplan
@@ -539,8 +541,9 @@ utilization of 54% (cells and macros over the core area). The ten macros cover
 
 With an estimated 5,000 um2 of cells, scan flops included, the core is
 (9,831 + 5,000) / 0.54 = 27,465 um2, which at 1.5:1 gives about 203 um by
-135 um. The first synthesis replaces the cell estimate, and the outline is
-fixed at RTL freeze.
+135 um. Synthesis replaces the cell estimate. At RTL freeze the netlist of
+20,716 cells gives a die of 196.398 by 130.950 um (25,718 um2, runs/, record
+signoff_03_whole).
 
 Data flows from west to east, as the sketch shows.
 

@@ -1,0 +1,114 @@
+# Abancay-SDM
+
+Abancay-SDM is the multi-DCI PDSCH overlap resolver and dual-codeword soft
+demapper of an NR handset modem, hardened as one flat ASAP7 macro (level and
+top module `sdm`) at 1.125 GHz (889 ps). Each resource element arrives as four
+antenna samples with a symbol and subcarrier tag. The block classifies it
+against the allocation bitmaps of two TRPs and the DMRS, CSI-RS and PTRS masks,
+applies one MMSE weight row per cycle in four complex lanes, scales the result,
+demaps it to 6-bit max-log LLRs (QPSK to 256QAM) and packs the LLRs of each TRP
+into 64-bit words of its own codeword ring. Two LLR streams carry the words to
+the LDPC front end. The block holds ten SRAM macros and 24,359 placed cells
+(taps and fill aside).
+
+![Final layout of the sdm block](doc/images/sdm_layout.png)
+
+The final layout: 196.4 by 131.0 um, bitmaps on the west edge, four weight
+banks along the north edge, codeword rings at the east corners.
+
+## Status
+
+The whole sign-off run of the routed block gives **SIGNOFF PASS** in both modes
+(`func`, `shift`) at SS, TT and FF (runs/signoff_03_whole.rst, commit b55fb21).
+The project's own checks of the targets that the command does not measure pass
+on the same layout (`make own-checks`). The block is flat: there is one level
+and no flat-timing step across a hierarchy.
+
+The RTL is frozen at commit b55fb21: 20,716 synthesized cells, a die of
+196.398 by 130.950 um (25,718 um2) from the 54% starting utilization at 1.5:1.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+## Targets and results
+
+The table compares the specification's targets with the measured figures. SRAM
+timing and power rest on the kit's typical-only SRAM views, so the figures that
+involve the SRAMs are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 889 ps | +38.0 ps (func), +3.4 ns (shift) | signoff_03 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +28.6 ps at SS, +7.4 ps at FF | signoff_03 |
+| Clock insertion delay, every flop and macro clock pin | <= 350 ps at SS | 221.0 ps at most (late derate in) | own check on signoff_03's layout |
+| Clock skew over the same pins | <= 80 ps | 60.8 ps | own check on signoff_03's layout |
+| Latency, sample port register to codeword write | <= 17 cycles, identical | 10 cycles for every element, TRP1 layer +1 | bench workload, own latency check |
+| Throughput, sustained slot | >= 0.9 layer symbols per cycle | 0.9161 | bench workload (signoff_03) |
+| Stage balance of the four arithmetic stages | 70% to 97% of the period | 85.2% to 92.2% | own check on signoff_03's layout |
+| Fanout of datapath registers | <= 16 loads | none over 16 (placed output nets) | own check; sign-off electrical |
+| Vt mix | SLVT <= 32% of cells | 14.6% | own check on the final DEF |
+| Static IR drop | <= 3% per rail | 1.23% VDD, 1.30% VSS | signoff_03 |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS clean | signoff_03 |
+| Scan | eight chains, full scan | 8 chains of 546 flops, shift simulation passes on the final netlist | own scan check |
+| Reset | no control output unknown after reset | none unknown | own four-state reset check |
+
+Power at TT on the workload is 62.1 mW (signoff_03). Coverage of the RTL by the
+twelve bench runs is 98.5% of lines and 97.1% of branches, and the bench catches
+30 of 30 mutants and 20 of 20 in control logic (signoff_03).
+
+The plan estimated about 50,000 placed cells. The design as specified, with the
+detector at its largest build of four lanes, places 24,359 cells: the ten SRAMs
+hold the tables and rings, and the arithmetic of four lanes is smaller than the
+estimate assumed. Nothing was added to reach the estimate.
+
+## Build and test
+
+The test command, which CI runs through `.ci/run`, is:
+
+```
+make ci
+```
+
+It runs the sign-off command's function checks (lock, design, bench, coverage,
+mutants), the flow through global placement with its checks (unconstrained
+endpoints, constraints that match nothing, illegal macros, unconnected
+supplies, and `scripts/check_floorplan.py` on utilization, keep-outs, pin
+sides, macro orientation, scan chains and routing layers), the equivalence of
+that netlist with the RTL, and the early sign-off of its constraints and taps.
+Its last line counts the steps that passed and failed.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth`, `floorplan`, `global_place`, `place` | the stages to a placed database |
+| `make cts`, `route`, `eco`, `final` | clock tree, routing, ECO on the routed database, final database and GDS |
+| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC for the modem top |
+| `make own-checks` | the project's own checks of the targets above |
+| `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command and the own checks |
+
+Each stage writes its database to `build/sdm/` and is redone when the content of
+its inputs changes. `build/` may be a link to a cache folder.
+
+## Tools
+
+The flow needs the sign-off command `signoff`, the synthesis, place-and-route,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst)
+with their versions, OpenROAD (pictures and timing queries of the own checks),
+KLayout (GDS merge), Verilator, and Python 3. Everything that names the four team
+tools stands in `tools/`.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/spec.rst](doc/spec.rst) | the specification: function, formats, registers, pipeline, memories, floorplan and clocking |
+| [doc/interface.rst](doc/interface.rst) | everything seen at the ports and registers, with the outcome where requests meet |
+| [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering runs |
+| [doc/integration.rst](doc/integration.rst) | integration notes for the modem top |
+| [runs/](runs/) | the table of runs (`runs.csv`), a record of each run that decided something, and the recorded sign-off figures (`signoff.csv`) |
+
+## Open items
+
+Nothing is open in `signoff/pending`. The two-lane detector build of the plan is
+not built, since four lanes is the largest build and the cell count is under
+the estimate. Points that the runs did not check are listed in the records in
+`runs/`.
