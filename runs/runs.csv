@@ -1,5 +1,6 @@
 run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_um2,cells,note
 place_01_first,2026-12-20,3aa2d88,3_3_place,-8.4,-8.4,,,,13303,20810,first placement of the full design; smp_ready misses by 8.4 ps
+rtl_01_reset_x,2026-12-20,9ac5845,rtl,,,,,,,,own checks: llrN_last unknown after reset and latency assertions one edge off; both fixed
 cts_01_tree,2026-12-20,4b530b2-dirty,4_cts,-2.9,-2.9,5.3,,,13461,,first clock tree; SRAM pins on the register tree; port register to smp_ready misses
 route_01_macro_access,2026-12-20,4b530b2-dirty,5_1_grt,21.0,0.0,8.2,0,,,,detailed route stopped: no access to the SRAM pins off the M4 tracks
 route_02_extracted,2026-12-20,4b530b2-dirty,5_2_route,21.3,0.0,3.5,0,0,13613,24370,macros on track; extracted wires read back from SPEF; no ECO needed
