@@ -9,3 +9,4 @@ final_02_flow,2026-12-20,4b530b2-dirty,6_final,26.6,0.0,5.4,0,0,13578,24104,port
 signoff_01_whole,2026-12-20,0e13e21,6_final,31.6,0.0,5.5,0,GDS rows misplaced,13578,24104,whole sign-off: 22 pass; structure crossings ir mutants fail; DRC and LVS failed on the GDS (see signoff_02)
 signoff_02_whole,2026-12-20,66f8280,6_final,37.6,0.0,8.3,0,GDS rows misplaced,13594,,whole sign-off: 25 pass; ir crossings mutants pass; DRC and LVS read flipped rows one row low; one exception matches no path
 signoff_03_whole,2026-12-20,b55fb21,6_final,38.0,0.0,7.4,0,0,13575,24359,SIGNOFF PASS: 28 checks pass in both modes at SS TT FF; IR 1.30%; power 62.1 mW
+signoff_04_clean,2026-12-20,95ba2cd,6_final,38.0,0.0,7.4,0,0,13575,24359,make signoff from a clean checkout: SIGNOFF PASS 29 checks incl. record; own checks pass; figures repeat signoff_03

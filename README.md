@@ -21,7 +21,8 @@ banks along the north edge, codeword rings at the east corners.
 The whole sign-off run of the routed block gives **SIGNOFF PASS** in both modes
 (`func`, `shift`) at SS, TT and FF (runs/signoff_03_whole.rst, commit b55fb21).
 The project's own checks of the targets that the command does not measure pass
-on the same layout (`make own-checks`). The block is flat: there is one level
+on the same layout (`make own-checks`). `make signoff` from a clean checkout
+rebuilt the layout and repeated every figure (runs/signoff_04_clean.rst). The block is flat: there is one level
 and no flat-timing step across a hierarchy.
 
 The RTL is frozen at commit b55fb21: 20,716 synthesized cells, a die of
