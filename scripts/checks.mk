@@ -76,7 +76,8 @@ check-clock-tree:
 # ------------------------------------------------------------------------------
 
 # Generated logs and netlists for the scripts, a scan log with one bit flipped
-# in chain 0, a netlist with chain 3 cut at its input, a 2 ns clock for the
+# in chain 0, the stitched netlist (whose scan inputs are not yet buffered)
+# with chain 3 cut at its input, a 2 ns clock for the
 # stage balance, and the placed layout without a clock tree.
 BAD = $(CHECKS_DIR)/bad
 
@@ -101,7 +102,7 @@ own-checks-bad: $(CHECKS_DIR)/scan.log
 	end=$$(awk '/^SHIFT END/ { print $$3 }' $<); \
 	awk -v cycle=$$((end - 200)) '$$1 == "SHIFT" && $$2 == cycle { bit = substr($$4, 12, 1); $$4 = substr($$4, 1, 11) (1 - bit) } { print }' $< > $(BAD)/scan.log
 	$(call expect_failure,scan_log,python3 scripts/check_scan.py $(SCAN_NETLIST) --log $(BAD)/scan.log,chain 0: 1 of)
-	sed '0,/\.SI(scan_in\[3\])/s//.SI(1'"'"'b0)/' $(SCAN_NETLIST) > $(BAD)/scan_cut.v
+	sed '0,/\.SI(scan_in\[3\])/s//.SI(1'"'"'b0)/' $(BUILD)/3_2_scan.v > $(BAD)/scan_cut.v
 	$(call expect_failure,scan_netlist,python3 scripts/check_scan.py $(BAD)/scan_cut.v --cycles $(BAD)/scan.args,chain 3 has no next)
 	sed 's/-period 889/-period 2000/' constraints/clocks_func.sdc > $(BAD)/clocks_func.sdc
 	sed 's|constraints/clocks_func.sdc|$(BAD)/clocks_func.sdc|' constraints/func.sdc > $(BAD)/func.sdc
