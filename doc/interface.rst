@@ -378,38 +378,43 @@ low for at least 3 cycles of its own clock, with that clock running. While a
 domain is in reset, no port of that domain accepts a transfer. The outcome of
 a clk reset alone is given below.
 
-+----------------+--------------------+------------------------------------------------------------+
-| Signal or      | During the clk     | After the clk reset                                        |
-| state          | reset              |                                                            |
-+================+====================+============================================================+
-| smp_ready,     | 0                  | rise once the reset has ended. An element or load offered  |
-| tbl_ready      |                    | in the first cycle that they are high is accepted normally |
-+----------------+--------------------+------------------------------------------------------------+
-| llr0_valid,    | 0                  | Words that were queued, in the ring or in flight are       |
-| llr1_valid     |                    | discarded. An open codeword is dropped without a last      |
-|                |                    | word, and each stream starts with a new codeword           |
-+----------------+--------------------+------------------------------------------------------------+
-| Pipeline,      | emptied            | Elements captured before the reset produce no output       |
-| rings, queues  |                    |                                                            |
-+----------------+--------------------+------------------------------------------------------------+
-| Registers      | defaults           | STATUS is 0, CW_CFG holds length 64 and QPSK               |
-+----------------+--------------------+------------------------------------------------------------+
-| Held table     | dropped if not yet | The row holds its old or its new contents. A load is known |
-| load           | written            | to be written once tbl_ready has risen again after it      |
-+----------------+--------------------+------------------------------------------------------------+
-| SRAM contents  | kept               | Weight and bitmap rows need no reload                      |
-+----------------+--------------------+------------------------------------------------------------+
-| cfg_ack        | driven low by the  | Stays low until a request is served afresh                 |
-|                | bridge within a    |                                                            |
-|                | few cfg_clk        |                                                            |
-|                | cycles, even while |                                                            |
-|                | cfg_req is high    |                                                            |
-+----------------+--------------------+------------------------------------------------------------+
-| Register       | not served         | Served again only after the cfg side has held cfg_ack low  |
-| requests       |                    | for at least two cfg_clk cycles and confirmed it to the    |
-|                |                    | clk side. A request still high at that point is served     |
-|                |                    | again                                                      |
-+----------------+--------------------+------------------------------------------------------------+
++---------------+---------------------+------------------------------------------------------------+
+| Signal or     | During the clk      | After the clk reset                                        |
+| state         | reset               |                                                            |
++===============+=====================+============================================================+
+| smp_ready,    | 0                   | rise once the reset has ended. An element or load offered  |
+| tbl_ready     |                     | in the first cycle that they are high is accepted normally |
++---------------+---------------------+------------------------------------------------------------+
+| llr0_valid,   | 0                   | Words that were queued, in the ring or in flight are       |
+| llr1_valid    |                     | discarded. An open codeword is dropped without a last      |
+|               |                     | word, and each stream starts with a new codeword           |
++---------------+---------------------+------------------------------------------------------------+
+| Pipeline,     | emptied             | Elements captured before the reset produce no output       |
+| rings, queues |                     |                                                            |
++---------------+---------------------+------------------------------------------------------------+
+| Registers     | defaults            | STATUS is 0, CW_CFG holds length 64 and QPSK               |
++---------------+---------------------+------------------------------------------------------------+
+| Held table    | dropped if not yet  | The row holds its old or its new contents. A load is known |
+| load          | written             | to be written once tbl_ready has risen again after it      |
++---------------+---------------------+------------------------------------------------------------+
+| SRAM contents | kept                | Weight and bitmap rows need no reload                      |
++---------------+---------------------+------------------------------------------------------------+
+| cfg_ack       | driven low by the   | Stays low until a request is served afresh                 |
+|               | bridge within six   |                                                            |
+|               | cfg_clk edges of    |                                                            |
+|               | the clk reset       |                                                            |
+|               | taking effect, even |                                                            |
+|               | while cfg_req is    |                                                            |
+|               | high                |                                                            |
++---------------+---------------------+------------------------------------------------------------+
+| Register      | not served          | Served again only after the cfg side has held cfg_ack low  |
+| requests      |                     | for at least two cfg_clk cycles and confirmed it to the    |
+|               |                     | clk side. A request still high at that point is served     |
+|               |                     | again. When the clk reset acts while cfg_clk is in reset   |
+|               |                     | too, the first acknowledge comes no earlier than ten       |
+|               |                     | cfg_clk edges after the cfg_clk reset ends, the steps of   |
+|               |                     | that handshake                                             |
++---------------+---------------------+------------------------------------------------------------+
 
 A write that was served before a clk reset is undone by the reset, and is
 applied again if its request is still high. A read that is served again
