@@ -33,8 +33,9 @@ checkout.
 
 The latency is 10 cycles from the sample port register to the codeword write,
 the same for every element, with the second layer of an overlapped element one
-cycle later. An assertion checks it in every bench run. The measured throughput
-of the workload slot and the results of sign-off are given in runs/. The SRAM
+cycle later. An assertion checks it in every bench run. The workload slot
+measures a throughput of 0.9161 layer symbols per cycle (runs/, record
+signoff_03_whole), where the specification asks for at least 0.9. The SRAM
 view is typical only, so every timing figure that rests on it is an estimate.
 
 ---------------------------
@@ -85,7 +86,11 @@ insertion delay of at most 350 ps at the slow corner and a skew of at most
 80 ps. The port budgets of section 2 assume that the neighbours' registers are
 clocked at the same time as the block's, so the top balances the channel
 estimator, the channel compensator and the LDPC front end to that latency. The
-measured insertion delay of each instance is given in runs/.
+routed block measures 160.2 to 221.0 ps of insertion delay at the slow corner,
+a mean of 202.2 ps and a skew of 60.8 ps over its flop and SRAM clock pins
+(runs/, record signoff_04_clean). The port budgets count from the mean clock
+arrival, 188.6 ps at the slow corner by sign-off's measure (record
+signoff_03_whole).
 
 --------------
 4 Resets
