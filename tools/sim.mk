@@ -4,6 +4,7 @@
 
 CHECKS_DIR  ?= $(BUILD)/checks
 SIM_RUN      = $(SIM) sim --build-threads $(FLOW_THREADS) --seed 1
+MODEL_CASE_DIR = $(CHECKS_DIR)/cases
 SIM_MODELS   = rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv
 KIT_MODELS   = $(foreach group,AO OA SIMPLE INVBUF,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
                $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -26,6 +27,20 @@ $(CHECKS_DIR)/reset.log: tests/reset_probe.sv $(RTL_SOURCES) $(SIM_MODELS)
 	@mkdir -p $(@D)
 	printf '%s\n' $(RTL_SOURCES) $(SIM_MODELS) tests/reset_probe.sv > $(CHECKS_DIR)/reset.f
 	$(SIM_RUN) -f $(CHECKS_DIR)/reset.f --top reset_probe --no-assert > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+# ------------------------------------------------------------------------------
+# Model comparison of the directed cases
+# ------------------------------------------------------------------------------
+
+# The harness replays a case's stimulus at the ports. Its output keeps only
+# the word dump, which needs the end line of a finished run.
+$(CHECKS_DIR)/model_%.log: tests/model_harness.sv $(MODEL_CASE_DIR)/%.stim scripts/model_dump.py $(RTL_SOURCES) $(SIM_MODELS)
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_SOURCES) $(SIM_MODELS) tests/model_harness.sv > $(CHECKS_DIR)/model_$*.f
+	$(SIM_RUN) -f $(CHECKS_DIR)/model_$*.f --top model_harness --no-assert +stim=$(MODEL_CASE_DIR)/$*.stim \
+	  > $(CHECKS_DIR)/model_$*.sim 2>&1 || { tail -20 $(CHECKS_DIR)/model_$*.sim; exit 1; }
+	python3 scripts/model_dump.py $(CHECKS_DIR)/model_$*.sim > $@.part
 	mv $@.part $@
 
 # ------------------------------------------------------------------------------
