@@ -110,11 +110,12 @@ ci-flow: check-floorplan
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Function checks of the sign-off command, the flow through global placement
+# Function checks of the sign-off command, the own RTL checks (latency, reset
+# to known outputs, the reference model), the flow through global placement
 # with its checks, equivalence of that netlist with the RTL, and the early
 # sign-off of the placed constraints and taps. Every step runs; the target
 # fails if any failed, and the last line counts them.
-CI_STEPS = ci-function ci-flow equiv ci-early
+CI_STEPS = ci-function check-latency check-reset-x check-model ci-flow equiv ci-early
 
 ci:
 	@passed=0; failed=0; \

@@ -69,7 +69,8 @@ make ci
 ```
 
 It runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants), the flow through global placement with its checks (unconstrained
+mutants), the own RTL checks of latency, of known outputs after reset and
+against the reference model, the flow through global placement with its checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies, and `scripts/check_floorplan.py` on utilization, keep-outs, pin
 sides, macro orientation, scan chains and routing layers), the equivalence of
