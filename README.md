@@ -50,6 +50,7 @@ involve the SRAMs are estimates.
 | DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS clean | signoff_03 |
 | Scan | eight chains, full scan | 8 chains of 546 flops, shift simulation passes on the final netlist | own scan check |
 | Reset | no control output unknown after reset | none unknown | own four-state reset check |
+| Bit-exact to the model | RTL equals the reference model | 36,344 workload words and three directed cases match | own model check |
 
 Power at TT on the workload is 62.1 mW (signoff_03). Coverage of the RTL by the
 twelve bench runs is 98.5% of lines and 97.1% of branches, and the bench catches
