@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -104,3 +104,8 @@ load_ff   = 10
 [[goal]]
 figure = "bench_throughput"
 min    = 0.9
+
+# Outline at RTL freeze: 54% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max    = 25720
