@@ -7,9 +7,9 @@ include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
 
-export DESIGN_TOP BUILD REPORTS FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
+export DESIGN_TOP BUILD REPORTS FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SIGNOFF_HOME
 export LIBS_SS LIBS_FF LIBS_TT DONT_USE_CELLS RTL_SOURCES FLOW_SDC
-export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN PLACE_SITE
+export DIE_AREA CORE_AREA CORE_UTILIZATION CORE_UTILIZATION_MAX ASPECT_RATIO PLACE_SITE
 export MACRO_HALO MACRO_CHANNEL MACRO_EDGE_GAP BITMAP_GAP
 export MACROS_BITMAP MACROS_WEIGHT MACROS_RING_EVEN MACROS_RING_ODD
 export PIN_LAYER_H PIN_LAYER_V PINS_WEST_UPPER PINS_WEST_LOWER PINS_MID_WEST
@@ -66,7 +66,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/read_design.tcl
 
 $(BUILD)/2_floorplan.sha256: $(BUILD)/1_synth.v $(SDC_FILES) $(FLOORPLAN_SCRIPTS) FORCE
-	$(call stamp,"$(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)" \
+	$(call stamp,"$(DIE_AREA) $(CORE_AREA) $(CORE_UTILIZATION_MAX) $(MACRO_HALO) $(MACRO_CHANNEL)" \
 	  "$(MACRO_EDGE_GAP) $(BITMAP_GAP) $(TAP_DISTANCE) $(SCAN_FLOP_MAP)" \
 	  "$(PINS_WEST_UPPER) $(PINS_WEST_LOWER) $(PINS_MID_WEST) $(PINS_EAST_UPPER) $(PINS_EAST_LOWER)" \
 	  "$(PINS_SOUTH_WEST) $(PINS_SOUTH_EAST) $(MACROS_BITMAP) $(MACROS_WEIGHT) $(MACROS_RING_EVEN) $(MACROS_RING_ODD)")
@@ -254,10 +254,13 @@ $(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/6_final.gds
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The command and the own checks both run, and the target fails if either fails.
+# The command and the own checks both run, and the target fails if either
+# fails. SIGNOFF_ARGS passes --record or --release to the command.
+SIGNOFF_ARGS ?=
+
 signoff: final views
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff/$(DESIGN_TOP) || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_TOP) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -27,7 +27,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_*]
 # Budgets from the mean clock arrival at the registers
 # ------------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
+# The helper comes from the sign-off install that SIGNOFF_HOME names in the
+# flow settings. Read outside the flow, it comes from the signoff command on
+# the PATH.
+if {[info exists ::env(SIGNOFF_HOME)]} {
+    set signoff_home $::env(SIGNOFF_HOME)
+} else {
+    set signoff_home [file dirname [file dirname [exec readlink -f [auto_execok signoff]]]]
+}
+source $signoff_home/sdc.tcl
 set core_arrival   [at_mean_arrival clk]
 set config_arrival [at_mean_arrival cfg_clk]
 

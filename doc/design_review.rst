@@ -74,11 +74,11 @@ names the run that covered each finding. The findings are listed below.
 |     | corrupts ring laps and reloaded |          | simulation and in sign-off    | reloads), tables      |                     |
 |     | bitmap rows in simulation       |          |                               |                       |                     |
 +-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
-| R10 | With LANES = 2 the two layers   | medium   | In the two-lane build every   | Simulation of the     | not run: the        |
-|     | of an overlapped element        |          | first row is delayed one      | two-lane build if it  | two-lane build is   |
-|     | finished two cycles apart       |          | register after the lane sum   | is synthesized. The   | not synthesized     |
-|     |                                 |          |                               | block is built with   |                     |
-|     |                                 |          |                               | LANES = 4             |                     |
+| R10 | With LANES = 2 the two layers   | medium   | Lane count fixed at four at   | None needed: no       | closed by decision: |
+|     | of an overlapped element        |          | trial synthesis (19,786       | two-lane build exists | the RTL has no lane |
+|     | finished two cycles apart       |          | cells, place_01_first), the   | to simulate           | parameter; four     |
+|     |                                 |          | largest accepted count. The   |                       | lanes are run by    |
+|     |                                 |          | two-lane build is dropped     |                       | every bench run     |
 +-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
 | R11 | Seven arithmetic stages filled  | medium   | Four arithmetic stages, five  | Stage-balance script  | pass: 85.2 to 92.2% |
 |     | only 50 to 61% of the period,   |          | if placed wires need them     | on placed timing at   | on the final layout |

@@ -21,8 +21,8 @@ cycle. The result is scaled, demapped to 6-bit max-log LLRs (QPSK to 256QAM)
 and packed per TRP into 64-bit codeword words. Two LLR streams carry the words
 to the LDPC front end.
 
-The block is one flat level named sdm, whose top module is sdm. It is sized
-for about 50,000 placed cells and ten SRAMs. A partition edge would cut the
+The block is one flat level named sdm, whose top module is sdm. It holds
+about 25,000 placed cells and ten SRAMs (section 12). A partition edge would cut the
 weight-row broadcast from the weight banks into the lanes, so the block is not
 split.
 
@@ -488,8 +488,8 @@ gates and synchronizers behind wrappers.
 |              |                                                | joint rows from banks 2 and 3    |
 |              |                                                | read together                    |
 +--------------+------------------------------------------------+----------------------------------+
-| detector     | LANES complex multiply-accumulate lanes, lane  | LANES = 4                        |
-|              | sum, round and sat16                           |                                  |
+| detector     | Four complex multiply-accumulate lanes, lane   | Lane count fixed at four at      |
+|              | sum, round and sat16                           | trial synthesis                  |
 +--------------+------------------------------------------------+----------------------------------+
 | scaler       | Scale product, round and sat12                 |                                  |
 +--------------+------------------------------------------------+----------------------------------+
@@ -513,13 +513,18 @@ gates and synchronizers behind wrappers.
 |              |                                                | macros                           |
 +--------------+------------------------------------------------+----------------------------------+
 
-Size and throughput move most with the lane count. Four lanes are planned, and
-2 to 4 are accepted, with a throughput of LANES / 4 layer symbols per cycle. The
-first synthesis decides. It gave 19,786 cells with four lanes (runs/, row
-place_01_first), well under the estimate of about 50,000, so the block is built
-with LANES = 4, the largest accepted count. The 2-lane build, which takes two
-cycles per row and delays every first row by one register after the lane sum
-so that the second layer still follows one cycle later, is not built.
+Size and throughput move most with the lane count. Four lanes were planned,
+and 2 to 4 were accepted, with a throughput of lanes / 4 layer symbols per
+cycle, to be decided at trial synthesis. The first synthesis gave 19,786 cells
+with four lanes (runs/, record place_01_first), well under the planned estimate
+of about 50,000 placed cells, so the lane count was fixed at four, the largest
+accepted count, and the RTL has no lane-count parameter. No two-lane build
+exists.
+
+The planned size is corrected from that synthesis. The netlist frozen at RTL
+freeze has 20,716 synthesized cells and places as 24,359 cells, taps and
+fillers aside (runs/, record signoff_03_whole), so the block is estimated at
+about 25,000 placed cells. The sign-off cell ceiling is twice that, 50,000.
 
 Registers that broadcast (weight row, scale, samples, the bitmap bit select)
 are cloned in the RTL per lane pair or per bitmap. The constraints limit the
@@ -539,11 +544,24 @@ utilization of 54% (cells and macros over the core area). The ten macros cover
 
     4 x 16.72 x 84.0 + 6 x 16.72 x 42.0 = 5,617.9 + 4,213.4 = 9,831 um2
 
-With an estimated 5,000 um2 of cells, scan flops included, the core is
-(9,831 + 5,000) / 0.54 = 27,465 um2, which at 1.5:1 gives about 203 um by
-135 um. Synthesis replaces the cell estimate. At RTL freeze the netlist of
-20,716 cells gives a die of 196.398 by 130.950 um (25,718 um2, runs/, record
-signoff_03_whole).
+The plan estimated 5,000 um2 of cells, scan flops included, for a core of
+(9,831 + 5,000) / 0.54 = 27,465 um2, about 203 um by 135 um at 1.5:1. The
+outline was frozen at RTL freeze from the frozen netlist instead. Its 20,716
+cells cover 2,987 um2, and their flops as scan flops add 318 um2, so
+
+::
+
+    core area    (2,987 + 318 + 9,831) / 0.54             = 24,328 um2
+    die height   h with (1.5 h - 4.32) (h - 4.32) = 24,328  = 130.954 um
+    die          130.950 um (485 rows of 0.270 um)
+                 x 1.5 = 196.425, down to 0.054 um sites  = 196.398 um
+                 196.398 x 130.950 um                     = 25,718 um2
+    core         2.16 um in from each edge, 192.078 x 126.630 um (469 rows)
+    utilization  13,137 / 24,323                          = 54.0%
+
+The flow settings carry this die and core,
+and the floorplan stops when the cells and macros of a new netlist would fill
+more than 55% of the core. The specification bounds the die area at 25,720 um2.
 
 Data flows from west to east, as the sketch shows.
 

@@ -4,24 +4,16 @@
 # ------------------------------------------------------------------------------
 
 import argparse
-import math
 import os
 import re
 import sys
 from fnmatch import fnmatch
-
-ROW_HEIGHT = 0.270
-SITE_WIDTH = 0.054
 
 
 def setting(name, kind=str):
     if name not in os.environ:
         sys.exit(f"floorplan: {name} is not set")
     return kind(os.environ[name])
-
-
-def snap(value, step):
-    return math.floor(value / step + 1e-9) * step
 
 
 # ------------------------------------------------------------------------------
@@ -64,23 +56,6 @@ def read_netlist(path):
     return instances, ports
 
 
-# ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-def outline(cell_area, macro_area, utilization, aspect, margin):
-    """Die of the given aspect whose core holds cells and macros at the utilization."""
-    core_area = (cell_area + macro_area) / utilization
-    # (aspect * h - 2m) (h - 2m) = core_area, solved for the die height h
-    a = aspect
-    b = -2 * margin * (a + 1)
-    c = 4 * margin * margin - core_area
-    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    die_height = snap(height, ROW_HEIGHT)
-    die_width = snap(aspect * die_height, SITE_WIDTH)
-    return die_width, die_height
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -110,13 +85,17 @@ def main():
             flops += 1
     macro_area = sum(sizes[master][0] * sizes[master][1] for master, _ in macros)
 
-    utilization = setting("CORE_UTILIZATION", float) / 100
-    aspect = setting("ASPECT_RATIO", float)
-    margin = setting("CORE_MARGIN", float)
-    die_width, die_height = outline(cell_area + scan_area, macro_area, utilization, aspect, margin)
-    x0, y0 = margin, margin
-    x1, y1 = die_width - margin, die_height - margin
+    # Frozen outline
+    _, _, die_width, die_height = (float(value) for value in setting("DIE_AREA").split())
+    x0, y0, x1, y1 = (float(value) for value in setting("CORE_AREA").split())
     core_width, core_height = x1 - x0, y1 - y0
+    total = cell_area + scan_area + macro_area
+    utilization = 100 * total / (core_width * core_height)
+    limit = setting("CORE_UTILIZATION_MAX", float)
+    if utilization > limit:
+        sys.exit(f"floorplan: cells and macros fill {utilization:.1f}% of the frozen core, over the "
+                 f"{limit:g}% that the outline allows; the netlist no longer fits the planned utilization "
+                 f"of {setting('CORE_UTILIZATION')}%")
 
     # ------------------------------------------------------------------------------
     # Macro slots
@@ -227,13 +206,12 @@ def main():
         for edge, start, end, names in regions:
             plan.write(f"lappend pin_regions {{{edge} {start:.3f} {end:.3f} {{{' '.join(names)}}}}}\n")
 
-    total = cell_area + scan_area + macro_area
     print(f"cells        {cell_area:10.1f} um2")
     print(f"scan flops   {scan_area:10.1f} um2 ({flops} flops)")
     print(f"macros       {macro_area:10.1f} um2 ({len(macros)})")
     print(f"die          {die_width:10.3f} x {die_height:.3f} um")
     print(f"core         {core_width:10.3f} x {core_height:.3f} um")
-    print(f"utilization  {100 * total / (core_width * core_height):10.1f} %")
+    print(f"utilization  {utilization:10.1f} % (at most {limit:g} %)")
 
 
 if __name__ == "__main__":

@@ -9,10 +9,11 @@ LOGS         = $(BUILD)/logs
 FLOW_THREADS = 4
 
 # ------------------------------------------------------------------------------
-# Kit
+# Kit and sign-off install
 # ------------------------------------------------------------------------------
 
 FLOW_HOME    ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       = $(PLATFORM_DIR)/lef
@@ -55,10 +56,16 @@ SDC_FILES   = $(wildcard constraints/*.sdc)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-CORE_UTILIZATION = 54
-ASPECT_RATIO     = 1.5
-CORE_MARGIN      = 2.16
-PLACE_SITE       = asap7sc7p5t
+# Outline frozen at RTL freeze (commit b55fb21): the planned starting
+# utilization at 1.5:1 for the 20,716-cell netlist, snapped to rows and sites.
+# The floorplan stops when cells and macros would fill more than
+# CORE_UTILIZATION_MAX of the core, one point over the plan.
+DIE_AREA             = 0 0 196.398 130.950
+CORE_AREA            = 2.160 2.160 194.238 128.790
+CORE_UTILIZATION     = 54
+CORE_UTILIZATION_MAX = 55
+ASPECT_RATIO         = 1.5
+PLACE_SITE           = asap7sc7p5t
 
 # Macros: keep-out all round, channel between the pins of a facing pair
 MACRO_HALO       = 2.0

@@ -2,9 +2,7 @@
 // detector.sv  Complex multiply lanes, lane sum and rounding
 // -----------------------------------------------------------------------------
 
-module detector #(
-  parameter int LANES = 4
-) (
+module detector (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -82,6 +80,10 @@ module detector #(
   // ---------------------------------------------------------------------------
   // A1: real products (edge 4)
   // ---------------------------------------------------------------------------
+
+  // The lane count was fixed at trial synthesis. Four lanes, the largest
+  // accepted count, keep the block far under its size estimate.
+  localparam int LANES = 4;
 
   logic               a1_valid;
   logic               a1_trp;

@@ -270,9 +270,7 @@ module sdm (
   logic [11:0] det_scale_a;
   logic [11:0] det_scale_b;
 
-  detector #(
-    .LANES (4)
-  ) u_detector (
+  detector u_detector (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),

@@ -128,6 +128,8 @@ def read_def(path, directions):
 # Registers with a reset in the RTL
 # ------------------------------------------------------------------------------
 
+# The synthesis tool writes no list of the registers with a reset, so the
+# open synthesis tool reads the RTL for it (tools/README.rst).
 def reset_registers(sources, top):
     with tempfile.TemporaryDirectory() as folder:
         netlist = os.path.join(folder, "rtl.json")

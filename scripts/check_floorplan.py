@@ -160,11 +160,20 @@ class Report:
 
 def check_outline(design, settings, sizes, report):
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+    frozen = tuple(float(value) for value in settings["DIE_AREA"].split())
+    same = all(abs(value - planned) < 0.0005 for value, planned in zip(design.die, frozen))
+    report.check("frozen outline", same, f"die {width:.3f} x {height:.3f} um"
+                 + ("" if same else f", frozen {frozen[2] - frozen[0]:.3f} x {frozen[3] - frozen[1]:.3f} um"))
     aspect = float(settings["ASPECT_RATIO"])
-    report.check("outline", abs(width / height - aspect) <= 0.01 * aspect, f"die {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
+    report.check("aspect", abs(width / height - aspect) <= 0.01 * aspect, f"{width / height:.3f}")
 
     core = (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
             max(row[2] for row in design.rows), max(row[1] for row in design.rows) + 0.27)
+    planned = tuple(float(value) for value in settings["CORE_AREA"].split())
+    inside = (core[0] >= planned[0] - 0.0005 and core[1] >= planned[1] - 0.0005
+              and core[2] <= planned[2] + 0.0005 and core[3] <= planned[3] + 0.0005)
+    report.check("frozen core", inside, "rows inside " + " ".join(settings["CORE_AREA"].split())
+                 + ("" if inside else ", rows reach " + " ".join(f"{value:.3f}" for value in core)))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[part["master"]][0] * sizes[part["master"]][1] for part in design.components.values())
     utilization = 100 * used / core_area

@@ -101,7 +101,8 @@ check-clock-tree:
 # llr0 changed, a harness run cut before its end line, a scan log with one bit flipped
 # in chain 0, the stitched netlist (whose scan inputs are not yet buffered)
 # with chain 3 cut at its input, a 2 ns clock for the
-# stage balance, and the placed layout without a clock tree.
+# stage balance, the placed layout without a clock tree, and the placed layout
+# on a die wider than the frozen outline.
 BAD = $(CHECKS_DIR)/bad
 
 # expect_failure(name, command, text that the failure prints)
@@ -136,3 +137,5 @@ own-checks-bad: $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/model_basic.log
 	sed 's|constraints/clocks_func.sdc|$(BAD)/clocks_func.sdc|' constraints/func.sdc > $(BAD)/func.sdc
 	$(call expect_failure,stage_balance,env CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SDC=$(BAD)/func.sdc $(CHECK_RUN) scripts/check_stage_balance.tcl,is outside)
 	$(call expect_failure,clock_tree,env CHECK_LAYOUT=$(BUILD)/3_3_place.def $(CHECK_RUN) scripts/check_clock_tree.tcl,insertion delay)
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 200016 130950 ) ;/' $(BUILD)/3_3_place.def > $(BAD)/outline.def
+	$(call expect_failure,floorplan,python3 scripts/check_floorplan.py $(BAD)/outline.def,FAIL  frozen outline)
