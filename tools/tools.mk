@@ -21,8 +21,8 @@ EQUIV_JOB     = tools/equiv.yaml.in
 export HOOK_PLACE = tools/hooks/place.tcl
 export HOOK_CTS   = tools/hooks/cts.tcl
 
-# Signoff helper folder that the SDC sources from
-export SIGNOFF_SDC_DIR = /opt/signoff
+# Sign-off helper folder that the SDC sources from, from the flow settings
+export SIGNOFF_SDC_DIR = $(SIGNOFF_HOME)
 
 # ------------------------------------------------------------------------------
 # Equivalence of the stitched netlist against RTL
