@@ -26,7 +26,7 @@ SHELL  = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
 .PHONY: all ci ci-function ci-early synth floorplan global_place place ci-flow check-floorplan picture equiv \
-        cts route eco final views signoff clean FORCE
+        cts route eco final views check-views commit-views signoff clean FORCE
 
 all: place
 
@@ -229,39 +229,78 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.png.sha256
 
 VIEWS = $(BUILD)/views
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) \
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP).lef \
        $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc) \
        $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).gds
 
-# Each corner in a session of its own; the slow one also writes the abstract.
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(SDC_FILES) flow/views.tcl flow/read_design.tcl $(REPORT_SCRIPTS)
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=$* FLOW_SDC=constraints/func.sdc $(PNR_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null
+$(VIEWS)/views.sha256: $(BUILD)/6_final.odb $(SDC_FILES) flow/views.tcl flow/views_sdc.tcl flow/view_header.py \
+                       flow/read_design.tcl $(REPORT_SCRIPTS) FORCE
+	$(call stamp,"$(VIEW_CORNERS) $(VIEW_MODES)")
 
-$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/6_final.odb $(SDC_FILES) flow/views_sdc.tcl flow/read_design.tcl
-	@mkdir -p $(VIEWS)
+# Each corner in a session of its own; the slow one also writes the abstract.
+# The committed copies in views/ carry the header that view_header.py writes.
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/views.sha256
+	VIEW_CORNER=$* FLOW_SDC=constraints/func.sdc $(PNR_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null
+	$(PYTHON) flow/view_header.py $@ --title "Timing model of $(DESIGN_TOP), corner $*"
+	$(if $(filter ss,$*),$(PYTHON) flow/view_header.py $(VIEWS)/$(DESIGN_TOP).lef --title "Abstract of $(DESIGN_TOP)")
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_ss.lib
+	@test -f $@
+
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(VIEWS)/views.sha256
 	VIEW_MODE=$* FLOW_SDC=constraints/$*.sdc $(PNR_RUN) -log $(LOGS)/views_$*_sdc.log flow/views_sdc.tcl > /dev/null
 
-$(VIEWS)/$(DESIGN_TOP).v: $(BUILD)/6_final.odb
-	@mkdir -p $(VIEWS)
+$(VIEWS)/$(DESIGN_TOP).v: $(VIEWS)/views.sha256
 	cp $(BUILD)/6_final.v $@
 
 $(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
+# Read-back of the views as the top reads them: the block's own port timing
+# at each corner, a top with two instances linked against the LEF and each
+# Liberty, then the checks of LEF, Liberty and top against the layout.
+VIEWS_CHECK = $(BUILD)/views_check
+
+$(VIEWS_CHECK)/block_%.tsv: $(VIEWS)/$(DESIGN_TOP)_%.lib $(VIEWS)/$(DESIGN_TOP).v flow/check_views_block.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_NETLIST=$(VIEWS)/$(DESIGN_TOP).v VIEW_SPEF=$(VIEWS)/$(DESIGN_TOP)_$*.spef \
+	  VIEW_SDC=constraints/func.sdc BLOCK_TSV=$@ $(PNR_RUN) -log $(@D)/block_$*.log flow/check_views_block.tcl > /dev/null
+
+$(VIEWS_CHECK)/top_%.rpt: $(VIEWS)/$(DESIGN_TOP)_%.lib $(VIEWS)/$(DESIGN_TOP).lef flow/check_views_top.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_NETLIST=$(VIEWS)/$(DESIGN_TOP).v VIEW_LEF=$(VIEWS)/$(DESIGN_TOP).lef \
+	  VIEW_LIB=$(VIEWS)/$(DESIGN_TOP)_$*.lib TOP_DIR=$(@D) $(PNR_RUN) -log $(@D)/top_$*.log flow/check_views_top.tcl > /dev/null
+
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/block_$(corner).tsv $(VIEWS_CHECK)/top_$(corner).rpt)
+	@mkdir -p $(REPORTS)
+	$(PYTHON) flow/check_views.py --def $(BUILD)/6_final.def --lef $(VIEWS)/$(DESIGN_TOP).lef \
+	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner):$(VIEWS)/$(DESIGN_TOP)_$(corner).lib \
+	  --block $(corner):$(VIEWS_CHECK)/block_$(corner).tsv --top $(corner):$(VIEWS_CHECK)/top_$(corner).rpt) \
+	  | tee $(REPORTS)/check_views.rpt
+
+# The release's LEF and Liberty, under version control. Sign-off's rebuilt
+# check holds them equal to a fresh build.
+COMMITTED_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
+
+commit-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The command and the own checks both run, and the target fails if either
-# fails. SIGNOFF_ARGS passes --record or --release to the command.
+# The command, the own checks and the read-back of the views all run, and the
+# target fails if any fails. SIGNOFF_ARGS passes --record or --release to the
+# command.
 SIGNOFF_ARGS ?=
 
 signoff: final views
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_TOP) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -j 3 check-views || status=1; \
 	exit $$status
 
 clean:

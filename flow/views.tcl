@@ -15,6 +15,11 @@ set views $build/views
 file mkdir $views
 time_extracted $views/$::env(DESIGN_TOP)_$corner.spef
 
+# The model is written without on-chip variation. The writer derates the
+# check arcs but not the clock-to-output and clock tree arcs, so every derate
+# goes to 1 here, and the top derates the block's arcs as its own cells.
+unset_timing_derate
+
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner -cell_name $::env(DESIGN_TOP) $views/$::env(DESIGN_TOP)_$corner.lib
 
 # Abstract once, with the slow corner

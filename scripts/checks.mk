@@ -101,8 +101,9 @@ check-clock-tree:
 # llr0 changed, a harness run cut before its end line, a scan log with one bit flipped
 # in chain 0, the stitched netlist (whose scan inputs are not yet buffered)
 # with chain 3 cut at its input, a 2 ns clock for the
-# stage balance, the placed layout without a clock tree, and the placed layout
-# on a die wider than the frozen outline.
+# stage balance, the placed layout without a clock tree, the placed layout
+# on a die wider than the frozen outline, and the views with one port dropped
+# from the LEF and one setup arc from the slow Liberty.
 BAD = $(CHECKS_DIR)/bad
 
 # expect_failure(name, command, text that the failure prints)
@@ -139,3 +140,8 @@ own-checks-bad: $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/model_basic.log
 	$(call expect_failure,clock_tree,env CHECK_LAYOUT=$(BUILD)/3_3_place.def $(CHECK_RUN) scripts/check_clock_tree.tcl,insertion delay)
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 200016 130950 ) ;/' $(BUILD)/3_3_place.def > $(BAD)/outline.def
 	$(call expect_failure,floorplan,python3 scripts/check_floorplan.py $(BAD)/outline.def,FAIL  frozen outline)
+	python3 tests/cases/make_bad_views.py $(BAD) --lef $(VIEWS)/$(DESIGN_TOP).lef --lib $(VIEWS)/$(DESIGN_TOP)_ss.lib
+	$(call expect_failure,views_lef,python3 flow/check_views.py --def $(BUILD)/6_final.def --lef $(BAD)/bad_pin.lef \
+	  --lib ss:$(VIEWS)/$(DESIGN_TOP)_ss.lib,missing smp_valid)
+	$(call expect_failure,views_lib,python3 flow/check_views.py --def $(BUILD)/6_final.def --lef $(VIEWS)/$(DESIGN_TOP).lef \
+	  --lib ss:$(BAD)/bad_setup.lib,no setup and hold: tbl_valid)

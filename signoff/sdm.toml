@@ -108,3 +108,27 @@ reason = "held while cfg_req is high; clk reads them only under the synchronized
 scheme = "qualified"
 from   = ["u_cfg_bridge.read_hold"]
 reason = "held from the serve until cfg_req falls; captured under the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The release's abstract and timing models, which make views rebuilds
+[[rebuilt]]
+committed = "views/sdm.lef"
+built     = "build/sdm/views/sdm.lef"
+
+[[rebuilt]]
+committed = "views/sdm_*.lib"
+built     = "build/sdm/views/sdm_*.lib"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# The locked cell count is the planned size, which the size check allows 1.5
+# times over. The ceiling stated with the corrected estimate of about 25,000
+# placed cells is twice that estimate.
+[[goal]]
+figure = "placed_cells"
+max    = 50000
