@@ -10,3 +10,5 @@ signoff_01_whole,2026-12-20,0e13e21,6_final,31.6,0.0,5.5,0,GDS rows misplaced,13
 signoff_02_whole,2026-12-20,66f8280,6_final,37.6,0.0,8.3,0,GDS rows misplaced,13594,,whole sign-off: 25 pass; ir crossings mutants pass; DRC and LVS read flipped rows one row low; one exception matches no path
 signoff_03_whole,2026-12-20,b55fb21,6_final,38.0,0.0,7.4,0,0,13575,24359,SIGNOFF PASS: 28 checks pass in both modes at SS TT FF; IR 1.30%; power 62.1 mW
 signoff_04_clean,2026-12-20,95ba2cd,6_final,38.0,0.0,7.4,0,0,13575,24359,make signoff from a clean checkout: SIGNOFF PASS 29 checks incl. record; own checks pass; figures repeat signoff_03
+signoff_05_frozen,2026-12-20,51c0999,6_final,38.0,0.0,7.4,0,0,13575,24359,make signoff from a clean checkout under the frozen-outline lock: SIGNOFF PASS 27 (lock not judged: no lock folder beside the clone); die 25718 um2; figures repeat signoff_04
+views_01_readback,2026-12-20,24da563,views,26.6,,15.6,,,,,views read back: LEF and Liberty pass; model within 9.8 ps of the block; two-instance top links with 0 unconstrained (setup at SS and hold at FF of the top)
