@@ -86,15 +86,18 @@ model is optimistic.
 | Corner | Setup                 | Hold | Clock to output, late | Clock to output,      | Insertion |
 |        |                       |      |                       | early                 |           |
 +========+=======================+======+=======================+=======================+===========+
-| SS     | -9.8 (cfg_wdata[14])  | 0.0  | -8.2 (tbl_ready)      | -8.9 (tbl_ready)      | 0.0       |
+| SS     | -9.8 (cfg_wdata[14])  | 0.0  | +0.7 (llr1_data[42])  | -0.4 (scan_out[0])    | 0.0       |
 +--------+-----------------------+------+-----------------------+-----------------------+-----------+
-| TT     | -6.2 (cfg_wdata[14])  | 0.0  | -5.6 (tbl_ready)      | -6.2 (tbl_ready)      | 0.0       |
+| TT     | -6.2 (cfg_wdata[14])  | 0.0  | +0.4 (llr1_last)      | -0.3 (scan_out[2])    | 0.0       |
 +--------+-----------------------+------+-----------------------+-----------------------+-----------+
-| FF     | -4.4 (llr1_ready)     | 0.0  | -4.0 (tbl_ready)      | -4.6 (tbl_ready)      | 0.0       |
+| FF     | -4.4 (llr1_ready)     | 0.0  | +0.3 (llr1_data[7])   | -0.2 (llr1_valid)     | 0.0       |
 +--------+-----------------------+------+-----------------------+-----------------------+-----------+
 
-The top should keep 10 ps of setup slack on every path through the block's
-ports when it is timed with the models, which covers these differences.
+The output tables count the port's own wire capacitance, given as the pin's
+capacitance, in the net's load. The setup arcs read up to 9.8 ps less than
+the block (8.4 ps at llr1_ready at SS), for a reason that was not found. The
+top should keep 10 ps of setup slack on every path into the block's inputs
+when it is timed with the models, which covers these differences.
 
 ---------------------------
 3 Pins

@@ -638,7 +638,10 @@ def model_figure(model, kind, port, clock, load):
                 if related == clock and arc_kind == "rising_edge" and ("sdf_cond" in arc.attrs) == early]
         if not arcs:
             return None
-        values = [table.lookup(total_output_net_capacitance=load, input_net_transition=0.0)
+        # The tables count the port's own wire in the net's capacitance: their
+        # first load index is the pin's capacitance.
+        total = load + float(model.pins[port].attrs.get("capacitance", 0.0))
+        values = [table.lookup(total_output_net_capacitance=total, input_net_transition=0.0)
                   for table in (model.table(arcs[0], group) for group in ("cell_rise", "cell_fall")) if table]
         return min(values) if early else max(values)
     if kind.startswith("insertion_"):

@@ -75,8 +75,9 @@ Checks failed                     18                    0
    pass  top ff                   link ok, 0 unconstrained, worst setup +110.6 ps, hold +15.6 ps
    check_views: all checks passed
 
+A later reading with the corrected load (section 4) changes the output figures.
 The largest difference between model and block, model less block, per corner
-and kind, is given below. A negative setup or late figure is optimistic in
+and kind, is given below as first read. A negative setup or late figure is optimistic in
 the model, and a negative early figure is pessimistic for hold.
 
 ======  ============================  ==========  ========================  ========================  =========
@@ -107,11 +108,31 @@ The damaged views of ``make own-checks-bad`` fail as they must:
    views_lef: fails on its bad input      (FAIL  lef signal pins  missing smp_valid)
    views_lib: fails on its bad input      (FAIL  lib ss input arcs  no setup and hold: tbl_valid)
 
-4 Not checked
+4 Load of the output arcs
+=========================
+
+The output tables start their load index at the pin's own capacitance
+(3.7258 fF at tbl_ready), because they count the port's wire in the net's
+load. The first comparison read them at the 10 fF of the constraints alone.
+Read at the pin's capacitance plus 10 fF, tbl_ready's late arc gives 451.6 ps
+against the block's 451.4 ps. ``flow/check_views.py`` now adds the pin's
+capacitance, and the same views and block figures then give the following.
+
+======  ============================  ==========  ========================  ========================
+Corner  Setup                         Hold        Clock to output, late     Clock to output, early
+======  ============================  ==========  ========================  ========================
+SS      -9.8 (cfg_wdata[14] to clk)   0.0         +0.7 (llr1_data[42])      -0.4 (scan_out[0])
+TT      -6.2 (cfg_wdata[14] to clk)   0.0         +0.4 (llr1_last)          -0.3 (scan_out[2])
+FF      -4.4 (llr1_ready)             0.0         +0.3 (llr1_data[7])       -0.2 (llr1_valid)
+======  ============================  ==========  ========================  ========================
+
+5 Not checked
 =============
 
-The cause of the remaining model differences, up to 9.8 ps on setup and
-8.2 ps on clock-to-output at SS, was not found. They lie within the
+The cause of the remaining setup differences, up to 9.8 ps at SS, was not
+found. At llr1_ready the block's path to u_reader1.queue_count[2] needs
+163.5 ps of setup against 155.1 ps in the model (151.1 ps for a rising input,
+against the block's 163.5 ps for the same rising path). They lie within the
 10 ps (or 1%) that the check allows and that the integration notes ask the
 top to keep at the block's ports. Shift mode, rise and fall separately,
 input slews other than 0, loads other than 10 fF, the GDS and the SPEF are

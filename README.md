@@ -94,9 +94,9 @@ limitations rather than misses:
   the specification's SRAM power, so they are estimates.
 - Sign-off's RTL-to-netlist check rests 389 of 14,278 compare points (detector
   products) on 20,000 random cycles, not a proof.
-- The timing models read up to 9.8 ps optimistic on setup and 8.2 ps on clock
-  to output at SS against the block's own timing; the cause was not found, and
-  the integration notes ask the top for 10 ps of margin at the ports.
+- The timing models' setup arcs read up to 9.8 ps optimistic at SS against
+  the block's own timing, for a reason that was not found, and the integration
+  notes ask the top for 10 ps of margin at the inputs.
 - Hold at FF is the thinnest margin, +7.4 ps at tbl_data into the table load
   register, so the top must keep its own hold margin on those inputs.
 
