@@ -20,7 +20,7 @@ check measures it. The sustained workload slot measures a throughput of
 Both figures come from run signoff_05_frozen (runs/).
 
 Figures in these notes come from the runs named with them, all on the layout
-of commit 51c0999. The release run signoff_06_release (commit 4c3967a)
+of commit 51c0999. The release run signoff_07_release (commit 7bdf5c6)
 rebuilt that layout and its views from a clean checkout and repeated every
 figure. The SRAM views are
 typical only, so every timing and power figure that rests on the SRAMs is an

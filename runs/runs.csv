@@ -12,4 +12,5 @@ signoff_03_whole,2026-12-20,b55fb21,6_final,38.0,0.0,7.4,0,0,13575,24359,SIGNOFF
 signoff_04_clean,2026-12-20,95ba2cd,6_final,38.0,0.0,7.4,0,0,13575,24359,make signoff from a clean checkout: SIGNOFF PASS 29 checks incl. record; own checks pass; figures repeat signoff_03
 signoff_05_frozen,2026-12-20,51c0999,6_final,38.0,0.0,7.4,0,0,13575,24359,make signoff from a clean checkout under the frozen-outline lock: SIGNOFF PASS 27 (lock not judged: no lock folder beside the clone); die 25718 um2; figures repeat signoff_04
 views_01_readback,2026-12-20,24da563,views,26.6,,15.6,,,,,views read back: LEF and Liberty pass; model within 9.8 ps of the block; two-instance top links with 0 unconstrained (setup at SS and hold at FF of the top)
-signoff_06_release,2026-12-20,4c3967a,6_final,38.0,0.0,7.4,0,0,13575,24359,release 1.0: make signoff --release from a clean checkout: SIGNOFF PASS 30 incl. lock rebuilt goals record; own checks and view read-back pass; figures repeat signoff_05
+signoff_06_release,2026-12-20,4c3967a,6_final,38.0,0.0,7.4,0,0,13575,24359,first release run: make signoff --release from a clean checkout: SIGNOFF PASS 30 incl. lock rebuilt goals record; own checks and view read-back pass; figures repeat signoff_05
+signoff_07_release,2026-12-20,7bdf5c6,6_final,38.0,0.0,7.4,0,0,13575,24359,release 1.0: make signoff --release from a clean checkout: SIGNOFF PASS 30; own checks and view read-back pass (output arcs within 0.7 ps of the block); figures repeat signoff_05 and 06

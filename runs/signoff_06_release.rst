@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. signoff_06_release.rst  Release 1.0 from a clean checkout
+.. signoff_06_release.rst  First release run from a clean checkout
 .. ----------------------------------------------------------------------------
 
-=============================================
-signoff_06 Release 1.0 from a clean checkout
-=============================================
+=======================================================
+signoff_06 First release run from a clean checkout
+=======================================================
 
 1 Run
 =====
@@ -77,6 +77,10 @@ Model against block, largest difference at SS      -9.8 ps setup, -8.2 ps clock 
                                                    output
 Two-instance top, setup at SS / hold at FF         +26.6 ps / +15.6 ps
 =================================================  ===============================
+
+The view check of this commit read the model's output arcs at the 10 fF load
+alone, leaving out the pin's own capacitance, and so found them up to 8.2 ps
+optimistic. With that mended, signoff_07_release is the release run.
 
 The layout picture of this run (``build/sdm/6_final_small.png``, drawn by
 ``flow/picture.tcl``) is committed as the README's picture.

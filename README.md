@@ -13,7 +13,7 @@ the LDPC front end. The block holds ten SRAM macros and 24,359 placed cells
 
 ![Final layout of the sdm block](doc/images/sdm_layout.png)
 
-The final layout of release 1.0 (run signoff_06_release, drawn by
+The final layout of release 1.0 (run signoff_07_release, drawn by
 `flow/picture.tcl` in `make final`): 196.4 by 131.0 um, bitmaps on the west
 edge, four weight banks along the north edge, codeword rings at the east
 corners.
@@ -21,10 +21,10 @@ corners.
 ## Status
 
 Release 1.0 is signed off. `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of commit 4c3967a gives **SIGNOFF PASS** with the release bars, in
+checkout of commit 7bdf5c6 gives **SIGNOFF PASS** with the release bars, in
 both modes (`func`, `shift`) at SS, TT and FF, under the limits locked at RTL
 freeze, and the project's own checks and the read-back of the views pass
-(runs/signoff_06_release.rst). The block is flat: there is one level and no
+(runs/signoff_07_release.rst). The block is flat: there is one level and no
 flat-timing step across a hierarchy.
 
 The RTL is frozen at commit b55fb21: 20,716 synthesized cells, a die of
@@ -43,28 +43,28 @@ involve the SRAMs are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 889 ps | +38.0 ps (func), +3.4 ns (shift) | signoff_06 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +28.6 ps at SS, +7.4 ps at FF | signoff_06 |
-| Clock insertion delay, every flop and macro clock pin | <= 350 ps at SS | 221.0 ps at most (late derate in) | own check on signoff_06's layout |
-| Clock skew over the same pins | <= 80 ps | 60.8 ps | own check on signoff_06's layout |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 889 ps | +38.0 ps (func), +3.4 ns (shift) | signoff_07 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +28.6 ps at SS, +7.4 ps at FF | signoff_07 |
+| Clock insertion delay, every flop and macro clock pin | <= 350 ps at SS | 221.0 ps at most (late derate in) | own check on signoff_07's layout |
+| Clock skew over the same pins | <= 80 ps | 60.8 ps | own check on signoff_07's layout |
 | Latency, sample port register to codeword write | <= 17 cycles, identical | 10 cycles for every element, TRP1 layer +1 | bench workload, own latency check |
-| Throughput, sustained slot | >= 0.9 layer symbols per cycle | 0.9161 | bench workload (signoff_06) |
-| Stage balance of the four arithmetic stages | 70% to 97% of the period | 85.2% to 92.2% | own check on signoff_06's layout |
+| Throughput, sustained slot | >= 0.9 layer symbols per cycle | 0.9161 | bench workload (signoff_07) |
+| Stage balance of the four arithmetic stages | 70% to 97% of the period | 85.2% to 92.2% | own check on signoff_07's layout |
 | Fanout of datapath registers | <= 16 loads | none over 16 (placed output nets) | own check; sign-off electrical |
 | Vt mix | SLVT <= 32% of cells | 14.6% | own check on the final DEF |
-| Static IR drop | <= 3% per rail | 1.23% VDD, 1.30% VSS | signoff_06 |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS clean | signoff_06 |
-| Die area, outline frozen at RTL freeze | <= 25,720 um2 | 25,718 um2 (196.398 by 130.950 um) | signoff_06 |
-| Cells | <= 50,000 placed | 20,716 synthesized, 24,359 placed | signoff_06 |
+| Static IR drop | <= 3% per rail | 1.23% VDD, 1.30% VSS | signoff_07 |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS clean | signoff_07 |
+| Die area, outline frozen at RTL freeze | <= 25,720 um2 | 25,718 um2 (196.398 by 130.950 um) | signoff_07 |
+| Cells | <= 50,000 placed | 20,716 synthesized, 24,359 placed | signoff_07 |
 | Scan | eight chains, full scan | 8 chains of 546 flops, shift simulation passes on the final netlist | own scan check |
 | Reset | no control output unknown after reset | none unknown | own four-state reset check |
 | Bit-exact to the model | RTL equals the reference model | 36,344 workload words and three directed cases match | own model check |
 
 Power at TT on the workload is 62.1 mW, of which the ten SRAMs take 50.8 mW
-from the kit's SRAM tables and the specification's SRAM figures (signoff_06).
+from the kit's SRAM tables and the specification's SRAM figures (signoff_07).
 Coverage of the RTL by the twelve bench runs is 98.5% of lines and 97.1% of
 branches, and the bench catches 30 of 30 mutants and 20 of 20 in control logic
-(signoff_06).
+(signoff_07).
 
 The plan estimated about 50,000 placed cells. The design as specified, with the
 detector at its largest accepted count of four lanes, places 24,359 cells: the
@@ -75,10 +75,10 @@ to reach any size.
 
 ## Release 1.0
 
-Version 1.0 is commit 4c3967a, and every figure above comes from its
-clean-checkout run signoff_06_release, which repeated signoff_05_frozen
-exactly. The hand-off views are built by `make views` into
-`build/sdm/views/`: GDS, the LEF abstract, Liberty at SS, TT and FF, the
+Version 1.0 is commit 7bdf5c6, and every figure above comes from its
+clean-checkout run signoff_07_release, which repeated signoff_05_frozen and
+the first release run signoff_06_release exactly. The hand-off views are
+built by `make views` into `build/sdm/views/`: GDS, the LEF abstract, Liberty at SS, TT and FF, the
 routed netlist, SPEF at each corner and the SDC of each mode. The LEF and the
 three Liberty files of the release are also committed in `views/`, and
 sign-off's rebuilt check holds them equal to a fresh build. The Liberty files
