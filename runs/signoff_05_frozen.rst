@@ -30,7 +30,7 @@ checks 2) and exited 0.
          hold/func/SS         | 0.028607 ns, u_resolver.port_sym[0] to u_regs.ptrs_offset1[0]/SI
          hold/func/FF         | 0.007363 ns, tbl_data[106] to u_weight_fetch.load_data[106]/D
    PASS  ir           drop/VDD | 1.2309 % (at most 3); drop/VSS | 1.3001 % (at most 3)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sdm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    PASS latency 10 cycles for every element, second layer one cycle later
