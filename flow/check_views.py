@@ -10,6 +10,12 @@ import sys
 from bisect import bisect_right
 from fnmatch import fnmatch
 
+# The settings reader and box test of the floorplan check serve here too.
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(REPOSITORY, "scripts"))
+
+from check_floorplan import overlap, read_settings
+
 # The model may differ from the block's own timing by this much, or by 1% of
 # the figure where that is more. The integration notes ask the top to keep
 # the same margin at the block's ports, so the model's error stays inside it.
@@ -35,24 +41,8 @@ class ViewError(Exception):
 
 
 # ------------------------------------------------------------------------------
-# Settings
+# Files
 # ------------------------------------------------------------------------------
-
-def read_settings(path):
-    raw, lines = {}, open(path).read().replace("\\\n", " ").splitlines()
-    for line in lines:
-        match = re.match(r"^([A-Z_][A-Z0-9_]*)\s*[?:]?=\s*(.*)$", line)
-        if match:
-            raw.setdefault(match.group(1), match.group(2).split("#")[0].strip())
-
-    def expand(text, depth=0):
-        def value(match):
-            name = match.group(1)
-            return expand(os.environ.get(name, raw.get(name, "")), depth + 1) if depth < 10 else ""
-        return re.sub(r"\$\(([A-Z_][A-Z0-9_]*)\)", value, text)
-
-    return {name: expand(os.environ.get(name, value)) for name, value in raw.items()}
-
 
 def read_text(path, what):
     if not path or not os.path.isfile(path):
@@ -80,10 +70,6 @@ def side_of(rect, width, height, tolerance=1e-4):
 def inside(rect, box, tolerance=1e-4):
     return (rect[0] >= box[0] - tolerance and rect[1] >= box[1] - tolerance
             and rect[2] <= box[2] + tolerance and rect[3] <= box[3] + tolerance)
-
-
-def overlap(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 def bounding(rects):
