@@ -78,7 +78,7 @@ to reach any size.
 Version 1.0 is commit 7bdf5c6, and every figure above comes from its
 clean-checkout run signoff_07_release, which repeated signoff_05_frozen and
 the first release run signoff_06_release exactly. Later commits change only
-records, documents and two helper scripts of the view check and header, whose
+records, documents and two scripts (the view check and the view header), whose
 output on the release build is unchanged (views byte-identical, read-back
 report identical). The hand-off views are
 built by `make views` into `build/sdm/views/`: GDS, the LEF abstract, Liberty at SS, TT and FF, the
