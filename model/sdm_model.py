@@ -87,8 +87,8 @@ PTRS      = (PTRS0, PTRS1)
 FIELD_MASK = {
     CTRL:    0x00000003,
     STATUS:  0x0000003F,
-    CSI0:    0x0FFF3FFF,
-    CSI1:    0x0FFF3FFF,
+    CSI0:    0x0FFFFFFF,
+    CSI1:    0x0FFFFFFF,
     CW_CFG0: 0x0037FFFF,
     DMRS0:   0x0FFF3FFF,
     PTRS0:   0x073F3FFF,
@@ -369,8 +369,9 @@ class SdmModel:
         if ((ptrs >> sym) & 1 and (rb & period_mask) == (offset & period_mask)
                 and sc == (ptrs >> 16) & 0xF):
             return True
+        # A CSI pattern does not mask the TRPs that its exempt field names.
         for csi in (self.registers[CSI0], self.registers[CSI1]):
-            if (csi >> sym) & 1 and (csi >> (16 + sc)) & 1:
+            if (csi >> sym) & 1 and (csi >> (16 + sc)) & 1 and not (csi >> (14 + trp)) & 1:
                 return True
         return False
 

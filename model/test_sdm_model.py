@@ -270,7 +270,7 @@ class ControlTest(unittest.TestCase):
         model.write_register(sdm.PTRS0, 0xFFFFFFFF)
         self.assertEqual(model.read_register(sdm.PTRS0), 0x073F3FFF)
         model.write_register(sdm.CSI1, 0xFFFFFFFF)
-        self.assertEqual(model.read_register(sdm.CSI1), 0x0FFF3FFF)
+        self.assertEqual(model.read_register(sdm.CSI1), 0x0FFFFFFF)
         model.write_register(0x04, 0x1234)
         self.assertEqual(model.read_register(0x04), 0)
         model.write_register(sdm.STATUS, 0x3F)
@@ -350,6 +350,27 @@ class ControlTest(unittest.TestCase):
         # period code 0 masks every RB
         model.write_register(sdm.PTRS0, 1 << 3 | 9 << 16 | 0 << 20 | 5 << 24)
         self.assertEqual(model.push(3, 0, 13, 9, ZERO_SAMPLES), sdm.SINGLE1)
+
+    def test_csi_exempt(self):
+        model = SdmModel()
+        model.write_register(sdm.CTRL, 3)
+        for trp in range(2):
+            model.load_row(4 + trp, 5 << 3, MASK64)
+        for bank in range(4):
+            model.load_row(bank, 1, 0)
+        model.write_register(sdm.DMRS0, 1 << 5 | 1 << 20)
+        expected = {0: sdm.UNSCHEDULED, 1: sdm.SINGLE0, 2: sdm.SINGLE1, 3: sdm.OVERLAPPED}
+        for code, element_class in expected.items():
+            model.write_register(sdm.CSI0, 1 << 5 | 0x030 << 16 | code << 14)
+            self.assertEqual(model.read_register(sdm.CSI0), 1 << 5 | 0x030 << 16 | code << 14)
+            self.assertEqual(model.push(5, 0, 2, 5, ZERO_SAMPLES), element_class)
+            # DMRS still masks TRP0 on subcarrier 4
+            self.assertEqual(model.push(5, 0, 2, 4, ZERO_SAMPLES),
+                             sdm.SINGLE1 if code & 2 else sdm.UNSCHEDULED)
+        # An exemption in one pattern leaves the other pattern's mask
+        model.write_register(sdm.CSI1, 1 << 5 | 0x020 << 16)
+        self.assertEqual(model.push(5, 0, 2, 5, ZERO_SAMPLES), sdm.UNSCHEDULED)
+        self.assertEqual(model.push(5, 0, 2, 4, ZERO_SAMPLES), sdm.SINGLE1)
 
     def test_overlapped_banks(self):
         model = SdmModel()

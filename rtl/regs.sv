@@ -28,6 +28,8 @@ module regs (
   output logic [11:0] csi_re0,
   output logic [13:0] csi_sym1,
   output logic [11:0] csi_re1,
+  output logic [1:0]  csi_exempt0,
+  output logic [1:0]  csi_exempt1,
   output logic [18:0] cw_length0,
   output logic [1:0]  cw_qm0,
   output logic [18:0] cw_length1,
@@ -124,6 +126,8 @@ module regs (
       csi_re0      <= 12'd0;
       csi_sym1     <= 14'd0;
       csi_re1      <= 12'd0;
+      csi_exempt0  <= 2'd0;
+      csi_exempt1  <= 2'd0;
       cw_length0   <= 19'd64;
       cw_qm0       <= 2'd0;
       cw_length1   <= 19'd64;
@@ -146,12 +150,14 @@ module regs (
           trp_enable <= acc_wdata[1:0];
         end
         ADDR_CSI0: begin
-          csi_sym0 <= acc_wdata[13:0];
-          csi_re0  <= acc_wdata[27:16];
+          csi_sym0    <= acc_wdata[13:0];
+          csi_exempt0 <= acc_wdata[15:14];
+          csi_re0     <= acc_wdata[27:16];
         end
         ADDR_CSI1: begin
-          csi_sym1 <= acc_wdata[13:0];
-          csi_re1  <= acc_wdata[27:16];
+          csi_sym1    <= acc_wdata[13:0];
+          csi_exempt1 <= acc_wdata[15:14];
+          csi_re1     <= acc_wdata[27:16];
         end
         ADDR_CW_CFG0: begin
           if (cw_config_ok) begin
@@ -230,8 +236,8 @@ module regs (
     case (acc_addr)
       ADDR_CTRL:    acc_rdata = {30'd0, trp_enable};
       ADDR_STATUS:  acc_rdata = {26'd0, status};
-      ADDR_CSI0:    acc_rdata = {4'd0, csi_re0, 2'd0, csi_sym0};
-      ADDR_CSI1:    acc_rdata = {4'd0, csi_re1, 2'd0, csi_sym1};
+      ADDR_CSI0:    acc_rdata = {4'd0, csi_re0, csi_exempt0, csi_sym0};
+      ADDR_CSI1:    acc_rdata = {4'd0, csi_re1, csi_exempt1, csi_sym1};
       ADDR_CW_CFG0: acc_rdata = {10'd0, cw_qm0, 1'b0, cw_length0};
       ADDR_CW_CFG1: acc_rdata = {10'd0, cw_qm1, 1'b0, cw_length1};
       ADDR_DMRS0:   acc_rdata = {4'd0, dmrs_re0, 2'd0, dmrs_sym0};

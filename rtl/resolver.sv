@@ -32,6 +32,8 @@ module resolver (
   input  logic [13:0] csi_sym1,
   input  logic [11:0] csi_re0,
   input  logic [11:0] csi_re1,
+  input  logic [1:0]  csi_exempt0,
+  input  logic [1:0]  csi_exempt1,
   input  logic [18:0] cw_length0,
   input  logic [18:0] cw_length1,
   input  logic [1:0]  cw_qm0,
@@ -207,7 +209,8 @@ module resolver (
   logic [15:0] csi_sym1_wide;
   logic [15:0] csi_re0_wide;
   logic [15:0] csi_re1_wide;
-  logic        csi_hit;
+  logic        csi0_hit;
+  logic        csi1_hit;
   logic [13:0] dmrs_sym   [2];
   logic [11:0] dmrs_re    [2];
   logic [13:0] ptrs_sym   [2];
@@ -228,7 +231,8 @@ module resolver (
   assign csi_re0_wide  = {4'b0000, csi_re0};
   assign csi_re1_wide  = {4'b0000, csi_re1};
 
-  assign csi_hit = (csi_sym0_wide[symbol] & csi_re0_wide[subcarrier]) | (csi_sym1_wide[symbol] & csi_re1_wide[subcarrier]);
+  assign csi0_hit = csi_sym0_wide[symbol] & csi_re0_wide[subcarrier];
+  assign csi1_hit = csi_sym1_wide[symbol] & csi_re1_wide[subcarrier];
 
   assign dmrs_sym[0]    = dmrs_sym0;
   assign dmrs_sym[1]    = dmrs_sym1;
@@ -250,6 +254,7 @@ module resolver (
     logic [2:0]  period_mask;
     logic        dmrs_hit;
     logic        ptrs_hit;
+    logic        csi_hit;
 
     assign dmrs_sym_wide = {2'b00, dmrs_sym[t]};
     assign dmrs_re_wide  = {4'b0000, dmrs_re[t]};
@@ -267,6 +272,8 @@ module resolver (
     assign dmrs_hit = dmrs_sym_wide[symbol] & dmrs_re_wide[subcarrier];
     assign ptrs_hit = ptrs_sym_wide[symbol] & (((rb[2:0] ^ ptrs_offset[t]) & period_mask) == 3'b000) & (subcarrier == ptrs_re[t]);
 
+    // A CSI-RS pattern masks only the TRPs that it does not exempt
+    assign csi_hit  = (csi0_hit & ~csi_exempt0[t]) | (csi1_hit & ~csi_exempt1[t]);
     assign pass[t] = port_valid & trp_enable[t] & ~dmrs_hit & ~ptrs_hit & ~csi_hit & ~range_error;
   end
 

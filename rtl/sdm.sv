@@ -93,6 +93,8 @@ module sdm (
   logic [11:0] csi_re0;
   logic [13:0] csi_sym1;
   logic [11:0] csi_re1;
+  logic [1:0]  csi_exempt0;
+  logic [1:0]  csi_exempt1;
   logic [18:0] cw_length0;
   logic [1:0]  cw_qm0;
   logic [18:0] cw_length1;
@@ -127,6 +129,8 @@ module sdm (
     .csi_re0         (csi_re0),
     .csi_sym1        (csi_sym1),
     .csi_re1         (csi_re1),
+    .csi_exempt0     (csi_exempt0),
+    .csi_exempt1     (csi_exempt1),
     .cw_length0      (cw_length0),
     .cw_qm0          (cw_qm0),
     .cw_length1      (cw_length1),
@@ -198,6 +202,8 @@ module sdm (
     .csi_sym1      (csi_sym1),
     .csi_re0       (csi_re0),
     .csi_re1       (csi_re1),
+    .csi_exempt0   (csi_exempt0),
+    .csi_exempt1   (csi_exempt1),
     .cw_length0    (cw_length0),
     .cw_length1    (cw_length1),
     .cw_qm0        (cw_qm0),

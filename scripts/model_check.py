@@ -193,7 +193,44 @@ def case_hold_loads():
     return operations
 
 
-CASES = dict(sdm.CASES, hold_returns=case_hold_returns, hold_loads=case_hold_loads)
+# ------------------------------------------------------------------------------
+# Directed case of the CSI-RS exempt fields
+# ------------------------------------------------------------------------------
+
+EXEMPT_SYMBOLS = (5, 9)
+EXEMPT_RBS     = (2, 3, 40, 41)
+
+
+def case_exempt():
+    """Every pair of exempt codes of CSI0 and CSI1, on full bitmap rows.
+
+    CSI0 holds symbols 5 and 9 and CSI1 symbol 9, so the patterns meet on
+    symbol 9. DMRS0 and PTRS1 meet CSI0 on one subcarrier each, where the
+    exemption leaves the other mask in force.
+    """
+    lcg = sdm.Lcg(31)
+    operations = [("write", sdm.CW_CFG0, 240 | 1 << 20), ("write", sdm.CW_CFG1, 192 | 2 << 20),
+                  ("write", sdm.CTRL, 3), ("write", sdm.DMRS0, 1 << 5 | 0x010 << 16),
+                  ("write", sdm.PTRS1, 1 << 9 | 7 << 16 | 0 << 20)]
+    for bank in range(4):
+        for group in sorted({rb >> 1 for rb in EXEMPT_RBS}):
+            weights = [(lcg.signed(10), lcg.signed(10)) for _ in range(4)]
+            operations.append(("load", bank, group, sdm.pack_weights(weights, 24 + lcg.unsigned(6))))
+    for trp in range(2):
+        for sym in EXEMPT_SYMBOLS:
+            operations.append(("load", 4 + trp, sym << 3, (1 << 64) - 1))
+
+    for code in range(16):
+        operations.append(("write", sdm.CSI0, 0x0F0 << 16 | (code & 3) << 14 | 1 << 5 | 1 << 9))
+        operations.append(("write", sdm.CSI1, 0x3C0 << 16 | (code >> 2) << 14 | 1 << 9))
+        for sym in EXEMPT_SYMBOLS:
+            for sc in range(3, 10):
+                samples = [(lcg.signed(12), lcg.signed(12)) for _ in range(4)]
+                operations.append(("push", sym, 0, pick(lcg, EXEMPT_RBS), sc, samples))
+    return operations
+
+
+CASES = dict(sdm.CASES, hold_returns=case_hold_returns, hold_loads=case_hold_loads, exempt=case_exempt)
 
 
 # ------------------------------------------------------------------------------

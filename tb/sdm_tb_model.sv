@@ -87,6 +87,9 @@ package sdm_tb_model_pkg;
     longint          layers;
     longint          class_count [4];
     longint          mask_hits   [4];
+    longint          exempt_kept      [2];
+    longint          exempt_single    [2];
+    longint          exempt_overruled [2][4];
     longint          disabled_hits;
     longint          range_hits;
     longint          qm_layers   [2][4];
@@ -125,6 +128,11 @@ package sdm_tb_model_pkg;
         mask_hits[c]   = 0;
       end
       for (int t = 0; t < 2; t++) begin
+        exempt_kept[t]   = 0;
+        exempt_single[t] = 0;
+        for (int m = 0; m < 4; m++) begin
+          exempt_overruled[t][m] = 0;
+        end
         words_out[t]    = 0;
         words_strict[t] = 0;
         cw_number[t]    = 0;
@@ -386,11 +394,10 @@ package sdm_tb_model_pkg;
           && k == int'(reg_ptrs[t][19:16])) begin
         reasons |= 2;
       end
-      if (reg_csi[0][sym] && reg_csi[0][16 + k]) begin
-        reasons |= 4;
-      end
-      if (reg_csi[1][sym] && reg_csi[1][16 + k]) begin
-        reasons |= 8;
+      for (int csi = 0; csi < 2; csi++) begin
+        if (reg_csi[csi][sym] && reg_csi[csi][16 + k]) begin
+          reasons |= reg_csi[csi][14 + t] ? REASON_EXEMPT0 << csi : 4 << csi;
+        end
       end
       return reasons;
     endfunction
@@ -401,6 +408,8 @@ package sdm_tb_model_pkg;
       int rb;
       int sched [2];
       int reasons;
+      bit allocated [2];
+      bit kept [2];
       if (!tag_in_range(sym, sc)) begin
         if (count_hits) begin
           range_hits++;
@@ -413,23 +422,41 @@ package sdm_tb_model_pkg;
         if (!bitmap_loaded[t][row]) begin
           fail($sformatf("stimulus reads bitmap %0d row %0d that was never loaded", t, row));
         end
-        sched[t] = 0;
-        if (bitmap_model[t][row][rb % 64]) begin
+        sched[t]     = 0;
+        allocated[t] = bitmap_model[t][row][rb % 64];
+        kept[t]      = 0;
+        if (allocated[t]) begin
           reasons = mask_reasons(t, int'(sym[3:0]), rb, int'(sc[3:0]));
           if (!reg_ctrl[t]) begin
             if (count_hits) begin
               disabled_hits++;
             end
-          end else if (reasons != 0) begin
+          end else if ((reasons & REASON_MASKS) != 0) begin
             if (count_hits) begin
               for (int m = 0; m < 4; m++) begin
                 if (reasons[m]) begin
                   mask_hits[m]++;
+                  if ((reasons & (REASON_EXEMPT0 | REASON_EXEMPT1)) != 0) begin
+                    exempt_overruled[t][m]++;
+                  end
                 end
               end
             end
           end else begin
             sched[t] = 1;
+            kept[t]  = (reasons & (REASON_EXEMPT0 | REASON_EXEMPT1)) != 0;
+            if (count_hits && kept[t]) begin
+              exempt_kept[t]++;
+            end
+          end
+        end
+      end
+
+      // Overlapped by allocation, single by an exemption
+      if (count_hits && allocated[0] && allocated[1]) begin
+        for (int t = 0; t < 2; t++) begin
+          if (kept[t] && !sched[1 - t] && reg_ctrl[1 - t]) begin
+            exempt_single[t]++;
           end
         end
       end
@@ -956,6 +983,37 @@ package sdm_tb_model_pkg;
         end else begin
           send_class(CLASS_SINGLE1, spread_parity, 64, 95);
         end
+      end
+    endfunction
+
+    // Whether another value of a CSI register changes the class of an element
+    function bit csi_changes(sample_t element, int csi, logic [31:0] other);
+      logic [31:0] present;
+      int          present_class;
+      int          other_class;
+      present       = reg_csi[csi];
+      present_class = classify(element.sym, element.sc, 0);
+      reg_csi[csi]  = other & MASK_CSI;
+      other_class   = classify(element.sym, element.sc, 0);
+      reg_csi[csi]  = present;
+      return present_class != other_class;
+    endfunction
+
+    function void send_csi_tags(bit changed, int csi, logic [31:0] other, int parity, int count);
+      sample_t element;
+      int      attempt;
+      for (int i = 0; i < count; i++) begin
+        for (attempt = 0; attempt < 4000; attempt++) begin
+          element = make_sample(parity, random_range(0, 13), random_range(0, 272), random_range(0, 11));
+          if (csi_changes(element, csi, other) == changed) begin
+            break;
+          end
+        end
+        if (attempt == 4000) begin
+          fail($sformatf("stimulus: no tag that CSI%0d value %08h %s", csi, other, changed ? "changes" : "leaves alone"));
+          return;
+        end
+        send(element);
       end
     endfunction
 

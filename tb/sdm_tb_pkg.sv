@@ -21,7 +21,7 @@ package sdm_tb_pkg;
 
   localparam logic [31:0] MASK_CTRL   = 32'h0000_0003;
   localparam logic [31:0] MASK_STATUS = 32'h0000_003F;
-  localparam logic [31:0] MASK_CSI    = 32'h0FFF_3FFF;
+  localparam logic [31:0] MASK_CSI    = 32'h0FFF_FFFF;
   localparam logic [31:0] MASK_CW     = 32'h0037_FFFF;
   localparam logic [31:0] MASK_DMRS   = 32'h0FFF_3FFF;
   localparam logic [31:0] MASK_PTRS   = 32'h073F_3FFF;
@@ -38,6 +38,12 @@ package sdm_tb_pkg;
   localparam int CLASS_SINGLE0 = 1;
   localparam int CLASS_SINGLE1 = 2;
   localparam int CLASS_BOTH    = 3;
+
+  // Mask reasons of one TRP: bits 0 to 3 mask (DMRS, PTRS, CSI0, CSI1), and
+  // bits 4 and 5 mark a CSI hit that the pattern's exempt field lifts.
+  localparam int REASON_MASKS   = 32'h0F;
+  localparam int REASON_EXEMPT0 = 32'h10;
+  localparam int REASON_EXEMPT1 = 32'h20;
 
   // ---------------------------------------------------------------------------
   // Transaction types
