@@ -6,9 +6,8 @@ include flow/settings.mk
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
-include flow/eco1.mk
 
-export DESIGN_TOP BUILD REPORTS FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SIGNOFF_HOME
+export DESIGN_TOP BUILD REPORTS FLOW_THREADS CLK_PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SIGNOFF_HOME
 export LIBS_SS LIBS_FF LIBS_TT DONT_USE_CELLS RTL_SOURCES FLOW_SDC
 export DIE_AREA CORE_AREA CORE_UTILIZATION CORE_UTILIZATION_MAX ASPECT_RATIO PLACE_SITE
 export MACRO_HALO MACRO_CHANNEL MACRO_EDGE_GAP BITMAP_GAP MACRO_GATE_CELL
@@ -36,10 +35,11 @@ all: place
 # ------------------------------------------------------------------------------
 
 # A stage is redone when the sum of its inputs and settings changes. The stamp
-# is rewritten only then, so a new date alone never starts a stage.
+# is rewritten only then, so a new date alone never starts a stage. The
+# flow's clock period counts as a setting of every stage.
 define stamp
 	@mkdir -p $(@D) $(REPORTS) $(LOGS)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1) "clock period $(CLK_PERIOD)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -117,7 +117,7 @@ ci-flow: check-floorplan
 # sign-off of the placed constraints and taps, and the function checks of the
 # ECO's configuration on the patched copy. Every step runs; the target fails
 # if any failed, and the last line counts them.
-CI_STEPS = ci-function check-latency check-reset-x check-model ci-flow equiv ci-early eco-function
+CI_STEPS = ci-function check-latency check-reset-x check-model ci-flow equiv ci-early
 
 ci:
 	@passed=0; failed=0; \

@@ -6,7 +6,11 @@ DESIGN_TOP   = sdm
 BUILD        = build/sdm
 REPORTS      = $(BUILD)/reports
 LOGS         = $(BUILD)/logs
-FLOW_THREADS = 4
+FLOW_THREADS = 8
+
+# Core clock period in ps at which synthesis, placement, the tree and repair
+# run: the 1.2 GHz grade, so that one layout serves both grades
+CLK_PERIOD   = 833
 
 # ------------------------------------------------------------------------------
 # Kit and sign-off install
@@ -150,10 +154,11 @@ MACRO_CLOCK_TOLERANCE = 4
 MACRO_GATE_REACH      = 60
 
 # Limits of the specification at the slow corner, in ps, and sign-off's bound
-# on port-path registers (5% of the period), which the bitmap clock pins keep
+# on port-path registers (5% of the 833 ps period), which the bitmap clock
+# pins keep
 CLOCK_INSERTION_MAX = 350
 CLOCK_SKEW_MAX      = 80
-PORT_SKEW_MAX       = 44.45
+PORT_SKEW_MAX       = 41.65
 
 # Slack kept in hand by repair for the wires to come, in ps
 SETUP_MARGIN     = 10
