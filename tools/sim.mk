@@ -40,10 +40,6 @@ $(CHECKS_DIR)/lockstep.log: tests/lockstep_tb.sv tests/lockstep_shared.svh scrip
 	$(SIM_RUN) -f $(CHECKS_DIR)/lockstep.f --top lockstep_tb --no-assert > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 
-# The ECO's lockstep testbench on a file list, with plusargs. Its rules are in
-# flow/eco1.mk.
-sim_lockstep_eco1 = $(SIM_RUN) -f $(1) --top lockstep_eco1_tb --no-assert $(2)
-
 # ------------------------------------------------------------------------------
 # Model comparison of the directed cases
 # ------------------------------------------------------------------------------
