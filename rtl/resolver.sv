@@ -74,7 +74,7 @@ module resolver (
   // ---------------------------------------------------------------------------
 
   logic [1:0]             bitmap_write;
-  logic [1:0]             bitmap_hit;
+  logic [1:0]             bitmap_miss;
   logic [1:0]             bitmap_read;
   logic [1:0]             bitmap_enable;
   logic [7:0]             tag_row;
@@ -96,10 +96,12 @@ module resolver (
   for (genvar t = 0; t < 2; t++) begin : g_bitmap
     logic word_gclk;
 
-    // A capture reads only when the held word is not its row.
-    assign bitmap_hit[t]    = held_valid[t] & (held_row[t] == tag_row);
-    assign bitmap_read[t]   = smp_valid & ~bitmap_hit[t] & ~bitmap_write[t];
-    assign bitmap_enable[t] = bitmap_read[t] | bitmap_write[t];
+    // A capture reads only when the held word is not its row. The enable is
+    // written with smp_valid last, because the gate's clock pin runs ahead of
+    // the bitmap's and leaves the tag path little time.
+    assign bitmap_miss[t]   = ~held_valid[t] | (held_row[t] != tag_row);
+    assign bitmap_read[t]   = smp_valid & bitmap_miss[t] & ~bitmap_write[t];
+    assign bitmap_enable[t] = bitmap_write[t] | (smp_valid & bitmap_miss[t]);
     assign bitmap_addr[t]   = bitmap_write[t] ? bm_row : tag_row;
 
     sram_256x64 u_bitmap (
@@ -155,8 +157,8 @@ module resolver (
   logic [4:0]  port_sym;
   logic [12:0] port_sc;
   logic [95:0] port_iq;
-  logic [5:0]  port_select0;
-  logic [5:0]  port_select1;
+  logic [63:0] port_onehot0;
+  logic [63:0] port_onehot1;
   logic [5:0]  held_select0;
   logic [5:0]  held_select1;
   logic        port_gclk;
@@ -186,13 +188,15 @@ module resolver (
   );
 
   // The bit select is kept once per bitmap and word, because the two macros
-  // sit at opposite ends of the west edge and each select drives a 64:1 mux.
+  // sit at opposite ends of the west edge. The select of the read word is
+  // decoded before the edge, so that each late read bit passes one AND-OR
+  // tree and no decoder.
   always_ff @(posedge port_gclk) begin
     port_sym     <= smp_sym;
     port_sc      <= smp_sc;
     port_iq      <= smp_iq;
-    port_select0 <= smp_sc[9:4];
-    port_select1 <= smp_sc[9:4];
+    port_onehot0 <= 64'd1 << smp_sc[9:4];
+    port_onehot1 <= 64'd1 << smp_sc[9:4];
     held_select0 <= smp_sc[9:4];
     held_select1 <= smp_sc[9:4];
   end
@@ -285,8 +289,8 @@ module resolver (
   logic [1:0] held_bit;
   logic [1:0] scheduled;
 
-  assign read_bit[0] = bitmap_rdata[0][port_select0];
-  assign read_bit[1] = bitmap_rdata[1][port_select1];
+  assign read_bit[0] = |(bitmap_rdata[0] & port_onehot0);
+  assign read_bit[1] = |(bitmap_rdata[1] & port_onehot1);
   assign held_bit[0] = held_word[0][held_select0];
   assign held_bit[1] = held_word[1][held_select1];
 
