@@ -59,8 +59,7 @@ estimate_parasitics -placement
 attach_macro_gates $detached
 report_stage_timing cts_tree
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_setup_and_hold
 detailed_placement
 check_placement -verbose
 global_connect

@@ -34,8 +34,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_setup_and_hold
 detailed_placement
 
 # Nets that are new, or whose pins changed or moved, lose their wires and are

@@ -25,8 +25,7 @@ report_stage_timing grt_initial
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_setup_and_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt
 check_placement -verbose
