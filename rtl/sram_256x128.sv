@@ -15,7 +15,9 @@ module sram_256x128 (
   logic ram_clk;
 
   // The macro draws its clock energy on every edge whatever its enable, so
-  // its clock runs only in cycles with an access.
+  // its clock runs only in cycles with an access. The gate alone decides each
+  // access and the macro's own enable is held high, which keeps its 50 ps of
+  // hold off the gate's enable net.
   clock_gate u_gate (
     .clk         (clk),
     .enable      (ce),
@@ -26,7 +28,7 @@ module sram_256x128 (
 
   fakeram_256x128 u_ram (
     .clk     (ram_clk),
-    .ce_in   (ce),
+    .ce_in   (1'b1),
     .we_in   (we),
     .addr_in (addr),
     .wd_in   (wdata),
