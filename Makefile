@@ -19,7 +19,7 @@ export SCAN_CHAINS SCAN_FLOP_MAP SCAN_CELLS LOCKUP_CELL LOCKUP_CELLS SYNC_FIRST_
 export PLACE_UTIL_MAX
 export FINAL_SOURCE FILL_CELLS PHYSICAL_CELLS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW BITMAP_CLOCK_LEAD MACRO_GATE_DELAY MACRO_CLOCK_TOLERANCE MACRO_GATE_REACH CLOCK_INSERTION_MAX CLOCK_SKEW_MAX PORT_SKEW_MAX SETUP_MARGIN HOLD_MARGIN ROUTE_TIME_LIMIT
-export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PATH_WEIGHT_ROW SLVT_SHARE_MAX
+export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PATH_WEIGHT_ROW SLVT_SHARE_MAX BITMAP_TAG_PORTS
 
 PYTHON = python3
 SHELL  = /bin/bash
@@ -154,8 +154,8 @@ cts: $(BUILD)/4_cts.odb
 REPORT_SCRIPTS = flow/report_timing.tcl flow/report_clock.tcl flow/report_paths.tcl
 
 $(BUILD)/4_cts.sha256: $(BUILD)/3_3_place.odb $(SDC_FILES) flow/cts.tcl flow/macro_clocks.tcl flow/read_design.tcl $(REPORT_SCRIPTS) $(PNR_HOOKS) FORCE
-	$(call stamp,"$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN)" \
-	  "$(BITMAP_CLOCK_LEAD) $(MACRO_GATE_DELAY) $(MACRO_CLOCK_TOLERANCE) $(MACRO_GATE_REACH)")
+	$(call stamp,"$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(BITMAP_TAG_PORTS)" \
+	  "$(BITMAP_CLOCK_LEAD) $(MACRO_GATE_DELAY) $(MACRO_CLOCK_TOLERANCE) $(MACRO_GATE_REACH) $(PORT_SKEW_MAX)")
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sha256
 	$(PNR_RUN) -log $(LOGS)/4_cts.log flow/cts.tcl > /dev/null
@@ -169,7 +169,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sha256
 route: $(BUILD)/5_2_route.odb
 
 $(BUILD)/5_1_grt.sha256: $(BUILD)/4_cts.odb $(SDC_FILES) flow/global_route.tcl flow/read_design.tcl $(REPORT_SCRIPTS) $(PNR_HOOKS) FORCE
-	$(call stamp,"$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN)")
+	$(call stamp,"$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(BITMAP_TAG_PORTS)")
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.sha256
 	$(PNR_RUN) -log $(LOGS)/5_1_grt.log flow/global_route.tcl > /dev/null
@@ -189,7 +189,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.sha256
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.sha256: $(BUILD)/5_2_route.odb $(SDC_FILES) flow/eco.tcl flow/read_design.tcl $(REPORT_SCRIPTS) $(PNR_HOOKS) FORCE
-	$(call stamp,"$(SIGNAL_LAYERS) $(ROUTE_TIME_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN)")
+	$(call stamp,"$(SIGNAL_LAYERS) $(ROUTE_TIME_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(BITMAP_TAG_PORTS)")
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.sha256
 	$(PNR_RUN) -log $(LOGS)/5_3_eco.log flow/eco.tcl > /dev/null

@@ -147,10 +147,17 @@ proc attach_macro_gates {detached} {
             set reached [pin_arrival $macro_name/clk]
             set gate_delay [expr {$reached - $arrival}]
             set miss [expr {$reached - $target}]
+
+            # A bitmap clock ahead of the mean by more than sign-off's bound on
+            # port-path registers is never taken.
+            if {$lead > 0 && $mean - $reached > $::env(PORT_SKEW_MAX)} continue
             if {![llength $best] || abs($miss) < abs([lindex $best 0])} {
                 set best [list $miss $net $reached]
             }
             if {abs($miss) <= $::env(MACRO_CLOCK_TOLERANCE)} break
+        }
+        if {![llength $best]} {
+            error "no tree net within reach brings the clock of $macro_name inside its bound"
         }
         lassign $best miss net reached
         catch {$clock_pin disconnect}

@@ -133,6 +133,9 @@ PLACE_UTIL_MAX   = 72
 # Named paths of the timing budget (instance patterns)
 PATH_WEIGHT_ROW  = *w_row*
 
+# Sample pins whose nets feed the bitmap row compare and gate enables
+BITMAP_TAG_PORTS = smp_valid smp_sym* smp_sc[10] smp_sc[11] smp_sc[12]
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -145,13 +148,13 @@ CTS_WIRE_LAYER   = M5
 CTS_MAX_SKEW     = 50
 
 # SRAM clock gates join the tree where their macro's clock pin lands on the
-# mean register arrival, the bitmaps 30 ps ahead of it (within the 44.4 ps
-# bound on port-path registers). Delay of the gate and tolerance in ps,
-# reach from the gate in um.
-BITMAP_CLOCK_LEAD     = 30
+# mean register arrival, the bitmaps 38 ps ahead of it (never past the
+# 41.65 ps bound on port-path registers at 833 ps). Delay of the gate and
+# tolerance in ps, reach from the gate in um.
+BITMAP_CLOCK_LEAD     = 38
 MACRO_GATE_DELAY      = 45
-MACRO_CLOCK_TOLERANCE = 4
-MACRO_GATE_REACH      = 60
+MACRO_CLOCK_TOLERANCE = 3
+MACRO_GATE_REACH      = 90
 
 # Limits of the specification at the slow corner, in ps, and sign-off's bound
 # on port-path registers (5% of the 833 ps period), which the bitmap clock
