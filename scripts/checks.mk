@@ -14,6 +14,7 @@ TREE_LAYOUT   ?= $(lastword $(wildcard $(foreach stage,$(TREE_STAGES),$(BUILD)/$
 CHECK_CLOCKS   = $(if $(filter $(TREE_LAYOUT),$(CHECK_LAYOUT)),propagated,ideal)
 
 .PHONY: own-checks own-checks-bad check-latency check-reset-x check-model check-bitmap-reads check-lockstep \
+        check-lockstep-netlist own-checks-bad-lockstep lockstep-no-netlist \
         check-fanout check-stage-balance \
         check-clock-tree check-vt check-scan
 
@@ -24,6 +25,7 @@ CHECK_CLOCKS   = $(if $(filter $(TREE_LAYOUT),$(CHECK_LAYOUT)),propagated,ideal)
 OWN_CHECKS = check-latency check-reset-x check-model check-bitmap-reads check-lockstep \
              $(if $(wildcard $(BUILD)/1_synth.v),check-fanout check-vt) \
              $(if $(wildcard $(SCAN_NETLIST)),check-scan) \
+             $(if $(wildcard $(LOCKSTEP_NETLIST)),check-lockstep-netlist) \
              $(if $(CHECK_LAYOUT),check-stage-balance) \
              $(if $(TREE_LAYOUT),check-clock-tree)
 
@@ -35,6 +37,7 @@ own-checks:
 	done; \
 	$(if $(wildcard $(BUILD)/1_synth.v),,echo "not run: fanout, Vt mix (no synthesized netlist)";) \
 	$(if $(wildcard $(SCAN_NETLIST)),,echo "not run: scan shift (no stitched netlist)";) \
+	$(if $(wildcard $(LOCKSTEP_NETLIST)),,echo "not run: lockstep on the netlist (no final netlist)";) \
 	$(if $(CHECK_LAYOUT),,echo "not run: stage balance (no placed layout)";) \
 	$(if $(TREE_LAYOUT),,echo "not run: clock tree (no layout with a clock tree)";) \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
@@ -69,13 +72,30 @@ check-model: $(foreach case,$(MODEL_CASES),$(CHECKS_DIR)/model_$(case).log)
 	  done; \
 	  exit $$failed; } | tee $(REPORTS)/own_model.rpt
 
-# Release 1.1 against the RTL of release 1.0 at the ports, every cycle, on
-# random traffic with loads into held rows and both resets
-RELEASE10_COMMIT = 7bdf5c6
+# The current RTL against the RTL of release 1.2 at the ports, every cycle,
+# on the directed vectors and on random traffic with random DMRS, CSI-RS (with
+# exempt codes) and PTRS patterns, loads into held rows, stalls and both
+# resets, in two seeds; each run is judged on its own. The netlist run takes
+# the final netlist, one seed, and fails if there is none.
+LOCKSTEP_LOGS = $(foreach seed,$(LOCKSTEP_SEEDS),$(CHECKS_DIR)/lockstep_seed$(seed).log)
 
-check-lockstep: $(CHECKS_DIR)/lockstep.log
+check-lockstep: $(LOCKSTEP_LOGS) $(LOCKSTEP_VECTORS)
 	@mkdir -p $(REPORTS)
-	python3 scripts/check_lockstep.py $< | tee $(REPORTS)/own_lockstep.rpt
+	{ failed=0; \
+	  for seed in $(LOCKSTEP_SEEDS); do \
+	    echo "seed $$seed"; \
+	    python3 scripts/check_lockstep.py $(CHECKS_DIR)/lockstep_seed$$seed.log --vectors $(LOCKSTEP_VECTORS) || failed=1; \
+	  done; \
+	  exit $$failed; } | tee $(REPORTS)/own_lockstep.rpt
+
+check-lockstep-netlist: $(if $(wildcard $(LOCKSTEP_NETLIST)),$(CHECKS_DIR)/lockstep_netlist.log $(LOCKSTEP_VECTORS),lockstep-no-netlist)
+	@mkdir -p $(REPORTS)
+	{ echo "netlist $(LOCKSTEP_NETLIST)"; \
+	  python3 scripts/check_lockstep.py $< --vectors $(LOCKSTEP_VECTORS) --min-samples $(LOCKSTEP_NETLIST_SAMPLES); } \
+	  | tee $(REPORTS)/own_lockstep_netlist.rpt
+
+lockstep-no-netlist:
+	@echo "FAIL no netlist $(LOCKSTEP_NETLIST) for the netlist lockstep (make final writes it)"; exit 1
 
 # The held bitmap words on the workload slot: every bitmap access against the
 # hold rule, replayed from the harness run's trace
@@ -135,7 +155,7 @@ define expect_failure
 	fi
 endef
 
-own-checks-bad: $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/model_basic.log $(CHECKS_DIR)/lockstep.log
+own-checks-bad: own-checks-bad-lockstep $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/model_basic.log
 	@mkdir -p $(BAD)
 	python3 tests/cases/make_bad_inputs.py $(BAD)
 	$(call expect_failure,latency,python3 scripts/check_latency.py $(BAD)/bad_latency.log,latency differs)
@@ -149,8 +169,6 @@ own-checks-bad: $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/model_basic.log $(CHECKS_DI
 	$(call expect_failure,model_end,python3 scripts/model_dump.py $(BAD)/model_basic.sim,no end of dump)
 	awk '/^# bitmap edge/ && $$6 == "1" && $$10 == "00" && !done { $$10 = "10"; done = 1 } { print }' $(CHECKS_DIR)/model_basic.sim > $(BAD)/bitmap_reads.sim
 	$(call expect_failure,bitmap_reads,python3 scripts/check_bitmap_reads.py $(BAD)/bitmap_reads.sim --max-share 100,edges differ from the hold rule)
-	sed 's/, 0 mismatches$$/, 3 mismatches/' $(CHECKS_DIR)/lockstep.log > $(BAD)/lockstep.log
-	$(call expect_failure,lockstep,python3 scripts/check_lockstep.py $(BAD)/lockstep.log,3 cycles differ)
 	end=$$(awk '/^SHIFT END/ { print $$3 }' $<); \
 	awk -v cycle=$$((end - 200)) '$$1 == "SHIFT" && $$2 == cycle { bit = substr($$4, 12, 1); $$4 = substr($$4, 1, 11) (1 - bit) } { print }' $< > $(BAD)/scan.log
 	$(call expect_failure,scan_log,python3 scripts/check_scan.py $(SCAN_NETLIST) --log $(BAD)/scan.log,chain 0: 1 of)
@@ -168,3 +186,81 @@ own-checks-bad: $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/model_basic.log $(CHECKS_DI
 	  --lib ss:$(VIEWS)/$(DESIGN_TOP)_ss.lib,missing smp_valid)
 	$(call expect_failure,views_lib,python3 flow/check_views.py --def $(BUILD)/6_final.def --lef $(VIEWS)/$(DESIGN_TOP).lef \
 	  --lib ss:$(BAD)/bad_setup.lib,no setup and hold: tbl_valid)
+
+# ------------------------------------------------------------------------------
+# The lockstep check on inputs that it must reject
+# ------------------------------------------------------------------------------
+
+# A lockstep run that counts three differing cycles; copies of a passing run
+# whose end line lacks a count or shows that part of the stimulus did not
+# happen (no CSI-masked element, no exempt-masked element, one directed vector
+# short, no saturated LLR, one bitmap select point short); a real run with the
+# exempt bits of every CSI write 0, and one without directed vectors; the RTL
+# with the detector's upper sat16 bound of the real part one too high
+# (tests/cases/bad_lane_bound.patch), which the random traffic of both seeds
+# alone does not catch and the directed vectors do; and the final netlist with
+# one AND2 swapped for an OR2 (tests/cases/make_bad_netlist.py).
+LOCKSTEP_GOOD = $(CHECKS_DIR)/lockstep_seed1.log
+LOCKSTEP_CHECK = python3 scripts/check_lockstep.py --vectors $(LOCKSTEP_VECTORS)
+
+$(BAD)/lockstep_no_exempt.log: $(CHECKS_DIR)/lockstep.f $(LOCKSTEP_VECTORS) $(LOCKSTEP_BENCH)
+	@mkdir -p $(@D)
+	$(call sim_lockstep,$<,1,+vectors=$(LOCKSTEP_VECTORS) +cycles=$(LOCKSTEP_CYCLES) +no_exempt) > $@ 2>&1
+
+$(BAD)/lockstep_no_directed.log: $(CHECKS_DIR)/lockstep.f $(LOCKSTEP_VECTORS) $(LOCKSTEP_BENCH)
+	@mkdir -p $(@D)
+	$(call sim_lockstep,$<,1,+cycles=$(LOCKSTEP_CYCLES)) > $@ 2>&1
+
+$(BAD)/lane_bound/lockstep.f: $(CHECKS_DIR)/lockstep.f tests/cases/bad_lane_bound.patch
+	rm -rf $(@D) && mkdir -p $(@D) && cp -r rtl $(@D)/
+	patch -d $(@D) -p1 --fuzz=0 --batch --no-backup-if-mismatch < tests/cases/bad_lane_bound.patch
+	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
+
+$(BAD)/lane_bound/seed%.log: $(BAD)/lane_bound/lockstep.f $(LOCKSTEP_VECTORS) $(LOCKSTEP_BENCH)
+	$(call sim_lockstep,$<,$*,+vectors=$(LOCKSTEP_VECTORS) +cycles=$(LOCKSTEP_CYCLES)) > $@ 2>&1
+
+$(BAD)/lane_bound/random_seed%.log: $(BAD)/lane_bound/lockstep.f $(LOCKSTEP_VECTORS) $(LOCKSTEP_BENCH)
+	$(call sim_lockstep,$<,$*,+cycles=$(LOCKSTEP_CYCLES)) > $@ 2>&1
+
+$(BAD)/gate/lockstep.f: $(CHECKS_DIR)/lockstep_netlist.sha256 $(CHECKS_DIR)/release12.list tests/cases/make_bad_netlist.py
+	@mkdir -p $(@D)
+	python3 tests/cases/make_bad_netlist.py $(LOCKSTEP_NETLIST) --out $(@D)/bad_gate.v > $(@D)/bad_gate.txt
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(@D)/bad_gate.v > $(@D)/bad_gate_rvt.v
+	$(call lockstep_netlist_files,$(@D)/bad_gate_rvt.v) > $@
+
+$(BAD)/gate/lockstep.log: $(BAD)/gate/lockstep.f $(LOCKSTEP_VECTORS) $(LOCKSTEP_BENCH) tests/scan_cells.sv
+	$(call sim_lockstep,$<,1,-nospecify +gates +vectors=$(LOCKSTEP_VECTORS) +cycles=$(LOCKSTEP_NETLIST_CYCLES)) > $@ 2>&1
+
+own-checks-bad-lockstep: $(LOCKSTEP_GOOD) $(BAD)/lockstep_no_exempt.log $(BAD)/lockstep_no_directed.log \
+                         $(foreach seed,1 2,$(BAD)/lane_bound/seed$(seed).log $(BAD)/lane_bound/random_seed$(seed).log) \
+                         $(if $(wildcard $(LOCKSTEP_NETLIST)),$(BAD)/gate/lockstep.log,lockstep-no-netlist)
+	@mkdir -p $(BAD)
+	sed 's/, 0 mismatches$$/, 3 mismatches/' $(LOCKSTEP_GOOD) > $(BAD)/lockstep.log
+	$(call expect_failure,lockstep,$(LOCKSTEP_CHECK) $(BAD)/lockstep.log,3 cycles differ from release 1.2)
+	sed -E 's/, [0-9]+ llr1 words,/,/' $(LOCKSTEP_GOOD) > $(BAD)/lockstep_count_missing.log
+	$(call expect_failure,lockstep_count_missing,$(LOCKSTEP_CHECK) $(BAD)/lockstep_count_missing.log,missing count)
+	sed -E 's/, [0-9]+ csi-masked elements,/, 0 csi-masked elements,/' $(LOCKSTEP_GOOD) > $(BAD)/lockstep_no_csi.log
+	$(call expect_failure,lockstep_no_csi,$(LOCKSTEP_CHECK) $(BAD)/lockstep_no_csi.log,no CSI-masked element)
+	sed -E 's/, [0-9]+ exempt-masked elements,/, 0 exempt-masked elements,/' $(LOCKSTEP_GOOD) > $(BAD)/lockstep_no_exempt_count.log
+	$(call expect_failure,lockstep_no_exempt_count,$(LOCKSTEP_CHECK) $(BAD)/lockstep_no_exempt_count.log,no exempt-masked element)
+	awk '/^LOCKSTEP END/ { sub(/, [0-9]+ directed vectors,/, ", " (directed - 1) " directed vectors,") } { print }' \
+	  directed=$$(grep -c '^E ' $(LOCKSTEP_VECTORS)) $(LOCKSTEP_GOOD) > $(BAD)/lockstep_directed_short.log
+	$(call expect_failure,lockstep_directed_short,$(LOCKSTEP_CHECK) $(BAD)/lockstep_directed_short.log,directed vectors where the vector file has)
+	sed -E 's/, [0-9]+ saturated llrs,/, 0 saturated llrs,/' $(LOCKSTEP_GOOD) > $(BAD)/lockstep_no_saturation.log
+	$(call expect_failure,lockstep_no_saturation,$(LOCKSTEP_CHECK) $(BAD)/lockstep_no_saturation.log,no saturated LLR)
+	sed -E 's/, 256 bitmap select points,/, 255 bitmap select points,/' $(LOCKSTEP_GOOD) > $(BAD)/lockstep_select_short.log
+	$(call expect_failure,lockstep_select_short,$(LOCKSTEP_CHECK) $(BAD)/lockstep_select_short.log,255 bitmap select points of 256)
+	$(call expect_failure,lockstep_no_exempt_run,$(LOCKSTEP_CHECK) $(BAD)/lockstep_no_exempt.log,no exempt-masked element)
+	$(call expect_failure,lockstep_no_directed_run,$(LOCKSTEP_CHECK) $(BAD)/lockstep_no_directed.log,no directed vectors)
+	@for seed in 1 2; do \
+	  if grep -q ', 0 mismatches$$' $(BAD)/lane_bound/random_seed$$seed.log; then \
+	    echo "lockstep_lane_bound: random traffic of seed $$seed alone shows no difference"; \
+	  else \
+	    echo "lockstep_lane_bound: random traffic of seed $$seed alone catches the bad bound"; exit 1; \
+	  fi; \
+	done
+	$(call expect_failure,lockstep_lane_bound_seed1,$(LOCKSTEP_CHECK) $(BAD)/lane_bound/seed1.log,cycles differ from release 1.2)
+	$(call expect_failure,lockstep_lane_bound_seed2,$(LOCKSTEP_CHECK) $(BAD)/lane_bound/seed2.log,cycles differ from release 1.2)
+	@cat $(BAD)/gate/bad_gate.txt
+	$(call expect_failure,lockstep_netlist_gate,$(LOCKSTEP_CHECK) $(BAD)/gate/lockstep.log \
+	  --min-samples $(LOCKSTEP_NETLIST_SAMPLES),cycles differ from release 1.2)

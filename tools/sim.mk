@@ -29,15 +29,73 @@ $(CHECKS_DIR)/reset.log: tests/reset_probe.sv $(RTL_SOURCES) $(SIM_MODELS)
 	$(SIM_RUN) -f $(CHECKS_DIR)/reset.f --top reset_probe --no-assert > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 
-# Release 1.1 beside the RTL of release 1.0, which is read from version
-# control with its modules renamed
-$(CHECKS_DIR)/lockstep.log: tests/lockstep_tb.sv tests/lockstep_shared.svh scripts/lockstep_rtl.py $(RTL_SOURCES) $(SIM_MODELS)
+# ------------------------------------------------------------------------------
+# Lockstep against release 1.2
+# ------------------------------------------------------------------------------
+
+# Release 1.2's RTL is commit 85f9f79's rtl/ with that commit's eco/rtl.patch
+# applied, read from version control with its modules renamed to NAME_r12.
+# The current RTL (two seeds) or a netlist (one seed) runs beside it on the
+# directed vectors and then on random traffic; tests/lockstep_shared.svh has
+# the stimulus and the comparison.
+RELEASE12_COMMIT  = 85f9f79
+RELEASE12_PATCH   = eco/rtl.patch
+LOCKSTEP_SEEDS    = 1 2
+LOCKSTEP_CYCLES   = 40000
+LOCKSTEP_THREADS  = 4
+LOCKSTEP_BENCH    = tests/lockstep_tb.sv tests/lockstep_shared.svh
+LOCKSTEP_VECTORS  = $(CHECKS_DIR)/lockstep_vectors.stim
+# The final routed netlist; a missing one fails the netlist run.
+LOCKSTEP_NETLIST ?= $(BUILD)/6_final.v
+LOCKSTEP_NETLIST_CYCLES  = 40000
+LOCKSTEP_NETLIST_SAMPLES = 10000
+
+# sim_lockstep(file list, seed, more arguments)
+sim_lockstep = $(SIM) sim --build-threads $(FLOW_THREADS) --threads $(LOCKSTEP_THREADS) --seed $(2) -f $(1) \
+               --top lockstep_tb --no-assert $(3)
+
+$(CHECKS_DIR)/release12.list: scripts/lockstep_rtl.py
 	@mkdir -p $(@D)
-	python3 scripts/lockstep_rtl.py --commit $(RELEASE10_COMMIT) --out $(CHECKS_DIR)/release10 > $(CHECKS_DIR)/release10.list
-	printf '%s\n' $(RTL_SOURCES) $(SIM_MODELS) > $(CHECKS_DIR)/lockstep.f
-	cat $(CHECKS_DIR)/release10.list >> $(CHECKS_DIR)/lockstep.f
-	echo tests/lockstep_tb.sv >> $(CHECKS_DIR)/lockstep.f
-	$(SIM_RUN) -f $(CHECKS_DIR)/lockstep.f --top lockstep_tb --no-assert > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	python3 scripts/lockstep_rtl.py --commit $(RELEASE12_COMMIT) --patch $(RELEASE12_PATCH) \
+	  --out $(CHECKS_DIR)/release12 > $@.part
+	mv $@.part $@
+
+$(LOCKSTEP_VECTORS): tests/cases/lockstep_vectors.py model/sdm_model.py
+	@mkdir -p $(@D)
+	python3 tests/cases/lockstep_vectors.py --out $@.part
+	mv $@.part $@
+
+$(CHECKS_DIR)/lockstep.f: $(CHECKS_DIR)/release12.list $(RTL_SOURCES) $(SIM_MODELS)
+	printf '%s\n' $(RTL_SOURCES) $(SIM_MODELS) > $@
+	cat $(CHECKS_DIR)/release12.list >> $@
+	echo tests/lockstep_tb.sv >> $@
+
+$(CHECKS_DIR)/lockstep_seed%.log: $(CHECKS_DIR)/lockstep.f $(LOCKSTEP_VECTORS) $(LOCKSTEP_BENCH)
+	$(call sim_lockstep,$<,$*,+vectors=$(LOCKSTEP_VECTORS) +cycles=$(LOCKSTEP_CYCLES)) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+# The netlist is copied with the RVT cell names, as for the scan run, and
+# simulated with the kit's models and the bench's flop and clock gate models,
+# without timing, at scan_en 0 and scan_in 0. Its content stamp redoes the
+# run when the netlist or its path changes.
+$(CHECKS_DIR)/lockstep_netlist.sha256: FORCE
+	@mkdir -p $(@D)
+	@test -f $(LOCKSTEP_NETLIST) || { echo "no netlist $(LOCKSTEP_NETLIST) for the netlist lockstep"; exit 1; }
+	@sha256sum $(LOCKSTEP_NETLIST) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHECKS_DIR)/lockstep_netlist.v: $(CHECKS_DIR)/lockstep_netlist.sha256
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(LOCKSTEP_NETLIST) > $@
+
+# lockstep_netlist_files(netlist copy): the file list of a netlist run
+lockstep_netlist_files = { printf '%s\n' $(KIT_MODELS) tests/scan_cells.sv $(SIM_MODELS) $(1); \
+                           cat $(CHECKS_DIR)/release12.list; echo tests/lockstep_tb.sv; }
+
+$(CHECKS_DIR)/lockstep_netlist.f: $(CHECKS_DIR)/release12.list $(CHECKS_DIR)/lockstep_netlist.v
+	$(call lockstep_netlist_files,$(CHECKS_DIR)/lockstep_netlist.v) > $@
+
+$(CHECKS_DIR)/lockstep_netlist.log: $(CHECKS_DIR)/lockstep_netlist.f $(LOCKSTEP_VECTORS) $(LOCKSTEP_BENCH) tests/scan_cells.sv
+	$(call sim_lockstep,$<,1,-nospecify +gates +vectors=$(LOCKSTEP_VECTORS) +cycles=$(LOCKSTEP_NETLIST_CYCLES)) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 
 # ------------------------------------------------------------------------------
