@@ -25,3 +25,5 @@ eco1_01_stage,2026-12-21,5be3820,6_final,22.6,0.0,10.7,,0,13693,24901,ECO 1 stag
 signoff_10_eco,2026-12-21,90dec36,6_final,31.9,0.0,10.2,0,0,13693,24901,make signoff --record of release 1.1 and ECO 1: SIGNOFF PASS 29 and 30; ECO frozen 7 of 7 (except _24588_ and the four new clock sinks); cells added 16 of at most 32; power 39.7 mW; setup +31.9 ps; hold +10.2 ps; mutants 30 of 30 on the ECO's testbench; own checks and view read-back of both pass
 signoff_11_release,2026-12-21,85f9f79,6_final,31.9,0.0,10.2,0,0,13693,24901,release 1.2: make signoff --release from a clean checkout: SIGNOFF PASS 30 (release 1.1) and 31 (ECO 1) with the release bars; own checks and view read-back of both pass; figures repeat signoff_10; ECO DEF and netlist byte-identical to signoff_10
 rebuild_01_releases,2026-12-21,ce9e1f1 7bdf5c6,6_final,,,,,,,,clean clones of release 1.1 and release 1.0 run make final views without error; each one's LEF and Liberty equal its committed views; release 1.1 final DEF equals the ECO base
+lockstep_01_release12,2026-12-21,843d6e1,rtl,,,,,,,,RTL in lockstep with release 1.2 (85f9f79 with eco/rtl.patch): seeds 1 and 2 each 52054 cycles with 3458 directed vectors (sat16 and sat12 edges 48 points each; LLR clip 24; bitmap selects 256) and random patterns with exempt codes: 0 differences; a sat16 bound one too high gives 46 and is missed by the random traffic alone
+lockstep_01_release12_netlist,2026-12-21,843d6e1,6_final,,,,,,,,release 1.2's final netlist (kit models; zero delay; one seed; all directed vectors) in lockstep with release 1.2's RTL: 52054 cycles with 0 differences; main's placed scan netlist also 0; one AND2 swapped for an OR2 gives 2970
