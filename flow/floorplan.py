@@ -125,8 +125,14 @@ def main():
     slots = {}
     middle = y0 + core_height / 2
     width, height = size["bitmap"]
-    slots["bitmap", 0] = (x0 + gap, middle - bitmap_gap / 2 - height, "MY")
-    slots["bitmap", 1] = (x0 + gap, middle + bitmap_gap / 2, "R180")
+    # A macro named inward turns its read data end, not its clk end, to the
+    # middle, which for TRP1's bitmap puts both read ends near smp_ready.
+    def toward_middle(role, index, lower):
+        inward = any(fnmatch(found[role][index], pattern) for pattern in setting("MACROS_DATA_INWARD").split())
+        return "MY" if lower != inward else "R180"
+
+    slots["bitmap", 0] = (x0 + gap, middle - bitmap_gap / 2 - height, toward_middle("bitmap", 0, True))
+    slots["bitmap", 1] = (x0 + gap, middle + bitmap_gap / 2, toward_middle("bitmap", 1, False))
 
     width, height = size["weight"]
     top = y1 - gap - height

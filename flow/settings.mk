@@ -83,6 +83,11 @@ MACRO_GATE_CELL  = ICGx5_ASAP7_75t_SL
 
 # Macro instances by role, in the order of their index
 MACROS_BITMAP    = *g_bitmap*u_bitmap*
+
+# Macros whose read data end, not their clock and address end, faces the core's
+# middle. TRP1's bitmap read decides smp_ready in the same cycle, and flipped
+# the other way its data pins lay 50 to 65 um from that pin, against 25 to 43.
+MACROS_DATA_INWARD = *g_bitmap?1?*u_bitmap*
 MACROS_WEIGHT    = *g_bank*u_bank*
 MACROS_RING_EVEN = *u_ring_even*
 MACROS_RING_ODD  = *u_ring_odd*

@@ -194,14 +194,20 @@ def check_macros(design, settings, sizes, core, report, legal):
     rotated = [f"{name} {part['place'][2]}" for name, part in macros.items() if part["place"][2] not in PIN_EDGE]
     report.check("macro orientation", not rotated, f"{len(macros)} macros flipped only" if not rotated else "rotated: " + ", ".join(rotated))
 
-    # Clock and address pins toward the core's centre
+    # Clock and address pins toward the core's centre, read data for the
+    # macros named inward
     turned_out = []
     for name, part in macros.items():
         orient, box = part["place"][2], boxes[name]
         upper = (box[1] + box[3]) / 2 > middle
-        if orient in CLOCK_END and CLOCK_END[orient] != ("bottom" if upper else "top"):
+        inward = "bottom" if upper else "top"
+        if any(fnmatch(name, pattern) for pattern in settings["MACROS_DATA_INWARD"].split()):
+            inward = "top" if upper else "bottom"
+        if orient in CLOCK_END and CLOCK_END[orient] != inward:
             turned_out.append(f"{name} {orient}")
-    report.check("macro clock pins", not turned_out, "all face the core centre" if not turned_out else "facing out: " + ", ".join(turned_out))
+    report.check("macro clock pins", not turned_out,
+                 "all face the core centre, but the read ends of " + settings["MACROS_DATA_INWARD"]
+                 if not turned_out else "facing out: " + ", ".join(turned_out))
 
     # Room in front of each pin edge
     cramped = []
