@@ -26,7 +26,7 @@ SHELL  = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
 .PHONY: all ci ci-function ci-early synth floorplan global_place place ci-flow check-floorplan picture equiv \
-        cts route eco final views check-views commit-views signoff clean FORCE
+        cts route eco final views check-views check-abstract check-top-route commit-views signoff clean FORCE
 
 all: place
 
@@ -230,11 +230,8 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.png.sha256
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS = $(BUILD)/views
-
-# Routing layers and the vias between them, as the technology LEF names them.
-# The abstract keeps obstructions on these only.
-ABSTRACT_OBS_LAYERS = M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+VIEWS        = $(BUILD)/views
+ABSTRACT_RAW = $(VIEWS)/$(DESIGN_TOP)_raw.lef
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP).lef \
        $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc) \
@@ -242,19 +239,23 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(
 
 $(VIEWS)/views.sha256: $(BUILD)/6_final.odb $(SDC_FILES) flow/views.tcl flow/views_sdc.tcl flow/view_header.py \
                        flow/read_design.tcl $(REPORT_SCRIPTS) FORCE
-	$(call stamp,"$(VIEW_CORNERS) $(VIEW_MODES)" "$(ABSTRACT_OBS_LAYERS)")
+	$(call stamp,"$(VIEW_CORNERS) $(VIEW_MODES)")
 
-# Each corner in a session of its own; the slow one also writes the abstract.
-# The committed copies in views/ carry the header that view_header.py writes,
-# and the abstract only the obstructions that it keeps.
+# Each corner in a session of its own; the slow one also writes the raw
+# abstract, which keeps every shape the writer gives.
 $(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/views.sha256
 	VIEW_CORNER=$* FLOW_SDC=constraints/func.sdc $(PNR_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null
 	$(PYTHON) flow/view_header.py $@ --title "Timing model of $(DESIGN_TOP), corner $*"
-	$(if $(filter ss,$*),$(PYTHON) flow/view_header.py $(VIEWS)/$(DESIGN_TOP).lef --title "Abstract of $(DESIGN_TOP)" \
-	  --obs-layers "$(ABSTRACT_OBS_LAYERS)")
 
-$(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_ss.lib
+$(ABSTRACT_RAW): $(VIEWS)/$(DESIGN_TOP)_ss.lib
 	@test -f $@
+
+# M1 to M7 obstructed over the whole block but for the pin cut-outs, so that
+# the top routes around the block; M8, V8 and M9 as written
+$(VIEWS)/$(DESIGN_TOP).lef: $(ABSTRACT_RAW) flow/abstract_full.py
+	@mkdir -p $(REPORTS)
+	$(PYTHON) flow/abstract_full.py $< --tech-lef $(TECH_LEF) --title "Abstract of $(DESIGN_TOP)" -o $@ \
+	  | tee $(REPORTS)/abstract_full.rpt
 
 $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(VIEWS)/views.sha256
 	VIEW_MODE=$* FLOW_SDC=constraints/$*.sdc $(PNR_RUN) -log $(LOGS)/views_$*_sdc.log flow/views_sdc.tcl > /dev/null
@@ -266,45 +267,153 @@ $(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# Read-back of the views as the top reads them: the block's own port timing
-# at each corner, a top with two instances linked against the LEF and each
-# Liberty, then the checks of LEF, Liberty and top against the layout.
-VIEWS_CHECK = $(BUILD)/views_check
+# ------------------------------------------------------------------------------
+# Read-back of the views
+# ------------------------------------------------------------------------------
+
+# As the top reads them: the block's own port timing at each corner, a top
+# with two instances linked against the abstract and each Liberty and timed
+# at each grade's period, then the checks of abstract, Liberty and top
+# against the layout
+VIEWS_CHECK  = $(BUILD)/views_check
+TOP_PERIODS  = 889 833
+TOP_REPORTS  = $(foreach corner,$(VIEW_CORNERS),$(foreach period,$(TOP_PERIODS),$(VIEWS_CHECK)/top_$(corner)_$(period).rpt))
 
 $(VIEWS_CHECK)/block_%.tsv: $(VIEWS)/$(DESIGN_TOP)_%.lib $(VIEWS)/$(DESIGN_TOP).v flow/check_views_block.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_NETLIST=$(VIEWS)/$(DESIGN_TOP).v VIEW_SPEF=$(VIEWS)/$(DESIGN_TOP)_$*.spef \
 	  VIEW_SDC=constraints/func.sdc BLOCK_TSV=$@ $(PNR_RUN) -log $(@D)/block_$*.log flow/check_views_block.tcl > /dev/null
 
-$(VIEWS_CHECK)/top_%.rpt: $(VIEWS)/$(DESIGN_TOP)_%.lib $(VIEWS)/$(DESIGN_TOP).lef flow/check_views_top.tcl $(SDC_FILES)
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_NETLIST=$(VIEWS)/$(DESIGN_TOP).v VIEW_LEF=$(VIEWS)/$(DESIGN_TOP).lef \
-	  VIEW_LIB=$(VIEWS)/$(DESIGN_TOP)_$*.lib TOP_DIR=$(@D) $(PNR_RUN) -log $(@D)/top_$*.log flow/check_views_top.tcl > /dev/null
+# One session for each corner and period
+define top_report
+$(VIEWS_CHECK)/top_$(1)_$(2).rpt: $(VIEWS)/$(DESIGN_TOP)_$(1).lib $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v \
+                                  flow/check_views_top.tcl $(SDC_FILES)
+	@mkdir -p $$(@D)
+	CLK_PERIOD=$(2) VIEW_CORNER=$(1) VIEW_NETLIST=$(VIEWS)/$(DESIGN_TOP).v VIEW_LEF=$(VIEWS)/$(DESIGN_TOP).lef \
+	  VIEW_LIB=$(VIEWS)/$(DESIGN_TOP)_$(1).lib TOP_DIR=$$(@D) \
+	  $$(PNR_RUN) -log $$(@D)/top_$(1)_$(2).log flow/check_views_top.tcl > /dev/null
+endef
+$(foreach corner,$(VIEW_CORNERS),$(foreach period,$(TOP_PERIODS),$(eval $(call top_report,$(corner),$(period)))))
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/block_$(corner).tsv $(VIEWS_CHECK)/top_$(corner).rpt)
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/block_$(corner).tsv) $(TOP_REPORTS)
 	@mkdir -p $(REPORTS)
 	$(PYTHON) flow/check_views.py --def $(BUILD)/6_final.def --lef $(VIEWS)/$(DESIGN_TOP).lef \
 	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner):$(VIEWS)/$(DESIGN_TOP)_$(corner).lib \
-	  --block $(corner):$(VIEWS_CHECK)/block_$(corner).tsv --top $(corner):$(VIEWS_CHECK)/top_$(corner).rpt) \
-	  | tee $(REPORTS)/check_views.rpt
+	  --block $(corner):$(VIEWS_CHECK)/block_$(corner).tsv \
+	  $(foreach period,$(TOP_PERIODS),--top $(corner):$(period):$(VIEWS_CHECK)/top_$(corner)_$(period).rpt)) \
+	  --periods "$(TOP_PERIODS)" | tee $(REPORTS)/check_views.rpt
 
-# Damaged views that the read-back must reject besides those of
-# own-checks-bad, which runs these too: an obstruction on an implant layer, and
-# the rising setup of llr1_ready 15 ps low, which a comparison of the larger
-# edge alone let pass.
+# ------------------------------------------------------------------------------
+# Abstract against the released one
+# ------------------------------------------------------------------------------
+
+# Size, pins, pin order and pin shapes against the released abstract, which
+# is read from version control, then the cover of M1 to M7, the block's own
+# metal by its outline and in the cut-outs, and a read of the abstract in
+# OpenROAD and in the router
+RELEASED_COMMIT   = 85f9f79
+RELEASED_ABSTRACT = views/eco1/$(DESIGN_TOP).lef
+RELEASED_NAME     = release 1.2
+RELEASED_LEF      = $(VIEWS_CHECK)/released_$(DESIGN_TOP).lef
+
+.PHONY: check-abstract check-top-route
+# Read anew at every run; the copy is rewritten only when it changes.
+$(RELEASED_LEF): FORCE
+	@mkdir -p $(@D)
+	git show $(RELEASED_COMMIT):$(RELEASED_ABSTRACT) > $@.part
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+
+check-abstract: $(VIEWS)/$(DESIGN_TOP).lef $(ABSTRACT_RAW) $(RELEASED_LEF) $(BUILD)/6_final.def \
+                flow/check_abstract.py flow/read_abstract.tcl flow/route_shapes.py
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(PYTHON) flow/check_abstract.py $< --reference $(RELEASED_LEF) --release "$(RELEASED_NAME)" \
+	  --raw $(ABSTRACT_RAW) --tech-lef $(TECH_LEF) --def $(BUILD)/6_final.def | tee $(REPORTS)/check_abstract.rpt
+	ABSTRACT_LEF=$< $(CHECK_RUN) flow/read_abstract.tcl > $(LOGS)/read_abstract_openroad.log 2>&1 \
+	  || { tail -20 $(LOGS)/read_abstract_openroad.log; exit 1; }
+	ABSTRACT_LEF=$< $(PNR_RUN) flow/read_abstract.tcl > $(LOGS)/read_abstract_router.log 2>&1 \
+	  || { tail -20 $(LOGS)/read_abstract_router.log; exit 1; }
+	@for reader in openroad router; do \
+	  if grep -e '^\[ERROR' -e '^\[WARNING' $(LOGS)/read_abstract_$$reader.log; then exit 1; fi; \
+	  grep '^abstract ' $(LOGS)/read_abstract_$$reader.log | sed "s/^/$$reader: /"; \
+	done | tee -a $(REPORTS)/check_abstract.rpt
+
+# ------------------------------------------------------------------------------
+# Routed two-instance top
+# ------------------------------------------------------------------------------
+
+# Both instances side by side, every signal pin wired to a top pin by the
+# router on M2 to M7 (M1 is left to the cells' pins, M8 and M9 to the
+# supply), then the router's and OpenROAD's violation counts, the wires
+# against the block outlines and the connection of every pin
+TOP_ROUTE_DIR     = $(BUILD)/top_route
+TOP_ROUTE_LAYERS  = M2-M7
+TOP_ROUTE_THREADS = 4
+
+$(TOP_ROUTE_DIR)/%/top_route.def: FLOW_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_ROUTE_DIR)/%/top_route.def: flow/top_route.tcl flow/top_drc.tcl
+	@mkdir -p $(@D)
+	TOP_LEF=$(TOP_LEF) TOP_DIR=$(@D) TOP_LAYERS=$(TOP_ROUTE_LAYERS) $(PNR_RUN) -log $(@D)/top_route.log flow/top_route.tcl > /dev/null
+	TOP_LEF=$(TOP_LEF) TOP_DEF=$@ TOP_DRC=$(@D)/openroad_drc.rpt $(CHECK_RUN) flow/top_drc.tcl > $(@D)/openroad_drc.log 2>&1 \
+	  || { tail -20 $(@D)/openroad_drc.log; exit 1; }
+
+$(TOP_ROUTE_DIR)/views/top_route.def: TOP_LEF = $(VIEWS)/$(DESIGN_TOP).lef
+$(TOP_ROUTE_DIR)/views/top_route.def: $(VIEWS)/$(DESIGN_TOP).lef
+
+top_route_check = $(PYTHON) flow/top_check.py --def $(1)/top_route.def --lef $(2) --tech-lef $(TECH_LEF) \
+  --summary $(1)/top_route.rpt --router-drc $(1)/top_route_drc.rpt --openroad-drc $(1)/openroad_drc.rpt
+
+check-top-route: $(TOP_ROUTE_DIR)/views/top_route.def flow/top_check.py flow/route_shapes.py
+	@mkdir -p $(REPORTS)
+	$(call top_route_check,$(TOP_ROUTE_DIR)/views,$(VIEWS)/$(DESIGN_TOP).lef) | tee $(REPORTS)/check_top_route.rpt
+
+# ------------------------------------------------------------------------------
+# Each views check on an input that it must reject
+# ------------------------------------------------------------------------------
+
+# An obstruction on an implant layer, and the rising setup of llr1_ready 15 ps
+# low, which a comparison of the larger edge alone let pass, and a top report
+# with negative setup slack. The abstract with
+# one pin moved by a track, with a 2 um hole in M5, with M3 open, and against
+# a release that can't be read. The top routed on the released abstract,
+# whose cut-outs the router finds too narrow beside its wide obstruction, and
+# the routed top with one wire pushed 20 um into a block, with one net's
+# wiring removed, and with a violation report in another form.
 .PHONY: check-views-bad
 own-checks-bad: check-views-bad
 
-check-views-bad: $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEWS_CHECK)/block_ss.tsv
-	@mkdir -p $(BAD)
-	python3 tests/cases/make_bad_views.py $(BAD) --lef $(VIEWS)/$(DESIGN_TOP).lef --lib $(VIEWS)/$(DESIGN_TOP)_ss.lib
-	$(call expect_failure,views_obs,python3 flow/check_views.py --def $(BUILD)/6_final.def --lef $(BAD)/bad_obs.lef \
-	  --lib ss:$(VIEWS)/$(DESIGN_TOP)_ss.lib,outside M1 to M9)
-	$(call expect_failure,views_edge,python3 flow/check_views.py --def $(BUILD)/6_final.def --lef $(VIEWS)/$(DESIGN_TOP).lef \
-	  --lib ss:$(BAD)/bad_edge.lib --block ss:$(VIEWS_CHECK)/block_ss.tsv,llr1_ready/clk rise)
+$(TOP_ROUTE_DIR)/released/top_route.def: TOP_LEF = $(RELEASED_LEF)
+$(TOP_ROUTE_DIR)/released/top_route.def: $(RELEASED_LEF)
 
-# The release's LEF and Liberty, under version control. Sign-off's rebuilt
-# check holds them equal to a fresh build.
+check-views-bad: $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEWS_CHECK)/block_ss.tsv $(ABSTRACT_RAW) $(TOP_REPORTS) \
+                 $(RELEASED_LEF) $(TOP_ROUTE_DIR)/views/top_route.def $(TOP_ROUTE_DIR)/released/top_route.def
+	@mkdir -p $(BAD)
+	$(PYTHON) tests/cases/make_bad_views.py $(BAD) --lef $(VIEWS)/$(DESIGN_TOP).lef --lib $(VIEWS)/$(DESIGN_TOP)_ss.lib
+	$(call expect_failure,views_obs,$(PYTHON) flow/check_views.py --def $(BUILD)/6_final.def --lef $(BAD)/bad_obs.lef \
+	  --lib ss:$(VIEWS)/$(DESIGN_TOP)_ss.lib,outside M1 to M9)
+	$(call expect_failure,views_edge,$(PYTHON) flow/check_views.py --def $(BUILD)/6_final.def --lef $(VIEWS)/$(DESIGN_TOP).lef \
+	  --lib ss:$(BAD)/bad_edge.lib --block ss:$(VIEWS_CHECK)/block_ss.tsv,llr1_ready/clk rise)
+	sed 's/^setup_wns .*/setup_wns     -5.00/' $(VIEWS_CHECK)/top_ss_$(firstword $(TOP_PERIODS)).rpt \
+	  > $(BAD)/top_ss_$(firstword $(TOP_PERIODS)).rpt
+	$(call expect_failure,views_top_slack,$(PYTHON) flow/check_views.py --def $(BUILD)/6_final.def --lef $(VIEWS)/$(DESIGN_TOP).lef \
+	  --lib ss:$(VIEWS)/$(DESIGN_TOP)_ss.lib --block ss:$(VIEWS_CHECK)/block_ss.tsv \
+	  --top ss:$(firstword $(TOP_PERIODS)):$(BAD)/top_ss_$(firstword $(TOP_PERIODS)).rpt --periods $(firstword $(TOP_PERIODS)),FAIL  top ss)
+	$(PYTHON) tests/cases/make_bad_abstract.py $(VIEWS)/$(DESIGN_TOP).lef $(BAD)
+	$(call expect_failure,abstract_pin,$(PYTHON) flow/check_abstract.py $(BAD)/bad_moved_pin.lef --reference $(RELEASED_LEF) \
+	  --release "$(RELEASED_NAME)" --raw $(ABSTRACT_RAW) --tech-lef $(TECH_LEF),pin shapes .* cfg_ack)
+	$(call expect_failure,abstract_hole,$(PYTHON) flow/check_abstract.py $(BAD)/bad_m5_hole.lef --reference $(RELEASED_LEF) \
+	  --release "$(RELEASED_NAME)" --raw $(ABSTRACT_RAW) --tech-lef $(TECH_LEF),M5 open outside the pin cut-outs)
+	$(call expect_failure,abstract_open,$(PYTHON) flow/check_abstract.py $(BAD)/bad_m3_open.lef --reference $(RELEASED_LEF) \
+	  --release "$(RELEASED_NAME)" --raw $(ABSTRACT_RAW) --tech-lef $(TECH_LEF),M3 open outside the pin cut-outs)
+	$(call expect_failure,abstract_release,rm -f $(BAD)/released.lef && $(MAKE) --no-print-directory $(BAD)/released.lef \
+	  RELEASED_LEF=$(BAD)/released.lef RELEASED_COMMIT=0000000,fatal)
+	$(PYTHON) tests/cases/make_bad_route.py $(TOP_ROUTE_DIR)/views $(BAD) --instance u_sdm0 --lef $(VIEWS)/$(DESIGN_TOP).lef
+	$(call expect_failure,top_released,$(call top_route_check,$(TOP_ROUTE_DIR)/released,$(RELEASED_LEF)),router markers .* Metal Spacing)
+	$(call expect_failure,top_crossing,$(call top_route_check,$(BAD)/top_crossing,$(VIEWS)/$(DESIGN_TOP).lef),outline crossings .* in u_sdm0)
+	$(call expect_failure,top_open,$(call top_route_check,$(BAD)/top_open,$(VIEWS)/$(DESIGN_TOP).lef),nets open)
+	$(call expect_failure,top_report,$(call top_route_check,$(BAD)/top_report,$(VIEWS)/$(DESIGN_TOP).lef),lines unread)
+
+# The release's abstract and Liberty, under version control. Sign-off's
+# rebuilt check holds them equal to a fresh build.
 COMMITTED_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
 
 commit-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 
@@ -65,6 +66,8 @@ class Abstract:
         self.obstructions = []
         self.obstruction_at = None
         self.obstruction_lines = {}
+        self.rule_widths = {}
+        self.pin_order = []
         self.read(lines)
 
     def where(self, number):
@@ -145,6 +148,7 @@ class Abstract:
                 continue
             if words[:2] == ["END", name]:
                 self.pins[name] = pin
+                self.pin_order.append(name)
                 return index
             if words[0] not in PIN_STATEMENTS and not words[0].startswith("ANTENNA"):
                 raise AbstractError(f"{self.where(number)}: unexpected line in PIN {name}: {line.strip()}")
@@ -172,10 +176,13 @@ class Abstract:
             if words == ["END"]:
                 return index
             if words[0] == "LAYER":
-                if words[2:] not in ([";"], []) or len(words) < 2:
-                    raise AbstractError(f"{self.where(number)}: OBS layer with a rule of its own: {line.strip()}")
+                rule = [word for word in words[2:] if word != ";"]
+                if len(words) < 2 or (rule and (len(rule) != 2 or rule[0] != "DESIGNRULEWIDTH")):
+                    raise AbstractError(f"{self.where(number)}: OBS layer with a rule other than DESIGNRULEWIDTH: {line.strip()}")
                 layer = words[1].rstrip(";")
                 self.obstruction_lines.setdefault(layer, [])
+                if rule:
+                    self.rule_widths[layer] = to_units(rule[1], self.scale, self.where(number))
             elif words[0] == "RECT" and layer is not None:
                 self.obstruction_lines[layer].append(line)
                 self.obstructions.append((layer, rect_of(words, self.scale, self.where(number))))
@@ -190,19 +197,21 @@ class Abstract:
         return (x, y, x + self.size[0], y + self.size[1])
 
 
-def min_spacings(path, layers):
+# Each blocked layer's plain SPACING and WIDTH, both minimum values
+def layer_rules(path, layers):
     try:
         text = open(path).read()
     except OSError as error:
         raise AbstractError(f"{path}: {error.strerror}") from None
-    spacings = {}
+    rules = {}
     for layer in layers:
         body = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", text, re.M | re.S)
         spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body.group(1), re.M) if body else None
-        if not spacing:
-            raise AbstractError(f"{path}: no plain SPACING rule on layer {layer}")
-        spacings[layer] = spacing.group(1)
-    return spacings
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body.group(1), re.M) if body else None
+        if not spacing or not width:
+            raise AbstractError(f"{path}: no plain {'SPACING' if not spacing else 'WIDTH'} rule on layer {layer}")
+        rules[layer] = {"spacing": spacing.group(1), "width": width.group(1)}
+    return rules
 
 
 # ------------------------------------------------------------------------------
@@ -268,15 +277,23 @@ def free_rectangles(box, holes):
 # Writer
 # ------------------------------------------------------------------------------
 
-def write_abstract(abstract, spacings, output):
+# The router applies the wide-metal spacing of SPACINGTABLE (0.072 um on M4 to
+# M7) to an obstruction of its drawn width, which left release 1.2's pins,
+# cut out at minimum spacing, with spacing markers in the top. Each blocked
+# layer therefore carries DESIGNRULEWIDTH at its minimum width, and the
+# cut-outs stay at minimum spacing. This holds because the block's metal
+# near its outline is of minimum width (the core and its supply start
+# 2.16 um inside), which check_abstract.py confirms on the final DEF. Wider
+# cut-outs would open tracks beside the pins on which the block has wires.
+def write_abstract(abstract, rules, title, output):
     scale = abstract.scale
     counts, dropped = {}, {}
     obstruction = ["  OBS"]
     for layer in BLOCKED_LAYERS:
-        spacing = to_units(spacings[layer], scale, "spacing")
+        spacing = to_units(rules[layer]["spacing"], scale, "spacing")
         rects = free_rectangles(abstract.block(), cutouts(abstract, layer, spacing))
         counts[layer] = len(rects)
-        obstruction.append(f"    LAYER {layer} ;")
+        obstruction.append(f"    LAYER {layer} DESIGNRULEWIDTH {rules[layer]['width']} ;")
         for rect in rects:
             obstruction.append("     RECT  " + " ".join(from_units(value, scale) for value in rect) + " ;")
     for layer in KEPT_LAYERS:
@@ -289,9 +306,14 @@ def write_abstract(abstract, spacings, output):
         if layer not in KEPT_LAYERS and lines:
             dropped[layer] = len(lines)
 
+    # The writer's own first line goes, and the view's header takes its place.
+    name = os.path.basename(output)
+    header = [line for line in abstract.header if "generated-by:" not in line]
+    header = [f"# {name}  {title}",
+              "# Generated by make views (flow/views.tcl, flow/abstract_full.py) from the routed database. Do not edit."] \
+        + header
     at = len(abstract.body) if abstract.obstruction_at is None else abstract.obstruction_at
-    text = abstract.header + [abstract.macro_start] + abstract.body[:at] + obstruction + abstract.body[at:] \
-        + abstract.trailer
+    text = header + [abstract.macro_start] + abstract.body[:at] + obstruction + abstract.body[at:] + abstract.trailer
     with open(output, "w") as handle:
         handle.write("\n".join(text) + "\n")
     return counts, dropped
@@ -299,15 +321,16 @@ def write_abstract(abstract, spacings, output):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes an abstract that obstructs M1 to M7 over the whole block")
-    parser.add_argument("abstract", help="abstract LEF written by the flow")
-    parser.add_argument("--tech-lef", required=True, help="technology LEF, for each layer's minimum spacing")
+    parser.add_argument("abstract", help="abstract LEF as the flow writes it")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for each layer's minimum spacing and width")
+    parser.add_argument("--title", required=True)
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
     try:
         abstract = Abstract(arguments.abstract)
-        spacings = min_spacings(arguments.tech_lef, BLOCKED_LAYERS)
-        counts, dropped = write_abstract(abstract, spacings, arguments.output)
+        rules = layer_rules(arguments.tech_lef, BLOCKED_LAYERS)
+        counts, dropped = write_abstract(abstract, rules, arguments.title, arguments.output)
     except AbstractError as error:
         print(f"abstract_full: {error}")
         return 1
@@ -315,7 +338,8 @@ def main():
     print(f"abstract_full: {arguments.output}, MACRO {abstract.macro}, {len(abstract.pins)} pins as written")
     print("Obstruction rectangles: " + " ".join(f"{layer} {count}" for layer, count in counts.items())
           + f", {sum(counts.values())} in all")
-    print("Pin cut-out margins (um): " + " ".join(f"{layer} {spacings[layer]}" for layer in BLOCKED_LAYERS))
+    print("Pin cut-out margins (um): " + " ".join(f"{layer} {rules[layer]['spacing']}" for layer in BLOCKED_LAYERS))
+    print("DESIGNRULEWIDTH (um):     " + " ".join(f"{layer} {rules[layer]['width']}" for layer in BLOCKED_LAYERS))
     if dropped:
         print("Replaced or dropped shapes of the input: " + " ".join(f"{layer} {count}" for layer, count in dropped.items()))
     return 0

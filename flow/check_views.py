@@ -693,16 +693,34 @@ def sdc_load(path):
 # Two-instance top
 # ------------------------------------------------------------------------------
 
-def check_top(corner, path, report):
+def check_top(corner, period, path, report):
     text = read_text(path, "top report")
     figures = dict(re.findall(r"^(\w+)\s+(\S+)", text, re.M))
-    needed = ("link", "unconstrained", "setup_paths", "hold_paths", "setup_wns", "hold_wns")
+    needed = ("corner", "period", "link", "unconstrained", "setup_paths", "hold_paths", "setup_wns", "hold_wns")
     if any(name not in figures for name in needed):
         raise ViewError(f"top report {path}: lacks {', '.join(name for name in needed if name not in figures)}")
+    if (figures["corner"], figures["period"]) != (corner, period):
+        raise ViewError(f"top report {path}: {figures['corner']} at {figures['period']} ps, given as {corner} at {period} ps")
+    # The block is signed off at every grade, so the top meets setup and hold
+    # with the block's budgets at each period.
     setup, hold = float(figures["setup_wns"]), float(figures["hold_wns"])
-    report.check(f"top {corner}", figures["link"] == "ok" and figures["unconstrained"] == "0"
-                 and int(figures["setup_paths"]) > 0 and int(figures["hold_paths"]) > 0,
+    report.check(f"top {corner} {period} ps", figures["link"] == "ok" and figures["unconstrained"] == "0"
+                 and int(figures["setup_paths"]) > 0 and int(figures["hold_paths"]) > 0 and setup >= 0 and hold >= 0,
                  f"link {figures['link']}, {figures['unconstrained']} unconstrained, worst setup {setup:+.1f} ps, hold {hold:+.1f} ps")
+
+
+# Each corner's top is timed at every grade's period.
+def top_reports(values, corners, periods):
+    found = {}
+    for item in values or []:
+        parts = item.split(":", 2)
+        if len(parts) != 3:
+            raise ViewError(f"--top {item}: give it as corner:period:file")
+        found[(parts[0], parts[1])] = parts[2]
+    missing = [f"{corner} at {period} ps" for corner in corners for period in periods if (corner, period) not in found]
+    if missing:
+        raise ViewError(f"no top report for {', '.join(missing)}")
+    return found
 
 
 def pairs(values, what):
@@ -721,7 +739,8 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--lib", action="append", help="corner:Liberty")
     parser.add_argument("--block", action="append", help="corner:port timing of the block")
-    parser.add_argument("--top", action="append", help="corner:report of the two-instance top")
+    parser.add_argument("--top", action="append", help="corner:period:report of the two-instance top")
+    parser.add_argument("--periods", default="", help="core clock periods in ps at which the top must be timed")
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--interfaces", default="constraints/interfaces.sdc")
     args = parser.parse_args()
@@ -730,7 +749,7 @@ def main():
     try:
         settings = read_settings(args.settings)
         macro = settings.get("DESIGN_TOP", "sdm")
-        libs, blocks, tops = pairs(args.lib, "--lib"), pairs(args.block, "--block"), pairs(args.top, "--top")
+        libs, blocks = pairs(args.lib, "--lib"), pairs(args.block, "--block")
         if not libs:
             raise ViewError("no Liberty given")
         layout = Layout(args.def_file)
@@ -745,8 +764,10 @@ def main():
                 report.check(f"{corner} block timing", False, "no block timing given")
         print(f"      model against block at 0 input slew and {load:g} fF, each edge on its own: no derates,"
               " propagated clocks, no uncertainty, no input driver, port budgets zero")
-        for corner, path in tops.items():
-            check_top(corner, path, report)
+        if args.top or args.periods:
+            tops = top_reports(args.top, list(libs), args.periods.split())
+            for (corner, period), path in tops.items():
+                check_top(corner, period, path, report)
     except ViewError as error:
         report.check("views", False, str(error))
 

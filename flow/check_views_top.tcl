@@ -2,7 +2,7 @@
 # check_views_top.tcl  Two block instances timed from the hand-off views
 # ------------------------------------------------------------------------------
 
-foreach name {TECH_LEF CELL_LEFS VIEW_CORNER VIEW_NETLIST VIEW_LEF VIEW_LIB TOP_DIR DESIGN_TOP} {
+foreach name {TECH_LEF CELL_LEFS VIEW_CORNER VIEW_NETLIST VIEW_LEF VIEW_LIB TOP_DIR DESIGN_TOP CLK_PERIOD} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL $name is not set"
         exit 2
@@ -15,12 +15,12 @@ foreach file [list $::env(VIEW_NETLIST) $::env(VIEW_LEF) $::env(VIEW_LIB)] {
     }
 }
 set corner $::env(VIEW_CORNER)
+set grade $::env(CLK_PERIOD)
 set block $::env(DESIGN_TOP)
 set top ${block}_pair
 set instances {u_sdm0 u_sdm1}
 set shared {clk cfg_clk rst_n cfg_rst_n}
 file mkdir $::env(TOP_DIR)
-set_thread_count 4
 
 # ------------------------------------------------------------------------------
 # Top netlist
@@ -49,7 +49,7 @@ proc top_port {instance port} {
     return [string range $instance 2 end]_$port
 }
 
-set verilog $::env(TOP_DIR)/${top}_$corner.v
+set verilog $::env(TOP_DIR)/${top}_${corner}_$grade.v
 set out [open $verilog w]
 set names {}
 set declarations {}
@@ -105,7 +105,8 @@ foreach instance $instances {
 # ------------------------------------------------------------------------------
 
 # Periods, uncertainty and budgets as the block's own functional constraints
-# set them; the top has the same clock port names.
+# set them; the top has the same clock port names. The core period is the
+# grade's, from CLK_PERIOD.
 source constraints/clocks_func.sdc
 set_propagated_clock [all_clocks]
 
@@ -204,8 +205,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Checks and slack
 # ------------------------------------------------------------------------------
 
-set summary_file $::env(TOP_DIR)/top_$corner.rpt
-set paths_file $::env(TOP_DIR)/top_${corner}_paths.rpt
+set summary_file $::env(TOP_DIR)/top_${corner}_$grade.rpt
+set paths_file $::env(TOP_DIR)/top_${corner}_${grade}_paths.rpt
 with_output_to_variable setup_text { check_setup -verbose }
 set unconstrained 0
 foreach end [find_timing_paths -unconstrained -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
@@ -228,6 +229,7 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 set report [open $summary_file w]
 puts $report "corner        $corner"
+puts $report "period        $grade"
 puts $report "link          ok"
 puts $report "instances     [llength $instances]"
 puts $report "ports         [llength [all_inputs]] in, [llength [all_outputs]] out"
@@ -246,16 +248,16 @@ close $report
 report_checks -path_delay max -group_path_count 3 -digits 2 >> $paths_file
 report_checks -path_delay min -group_path_count 3 -digits 2 >> $paths_file
 
-puts [format "%s: setup %.2f ps, hold %.2f ps, %d setup and %d hold endpoints, %d unconstrained" \
-          $corner $setup $hold [dict get $constrained max] [dict get $constrained min] $unconstrained]
+puts [format "%s at %s ps: setup %.2f ps, hold %.2f ps, %d setup and %d hold endpoints, %d unconstrained" \
+          $corner $grade $setup $hold [dict get $constrained max] [dict get $constrained min] $unconstrained]
 if {[string trim $setup_text] ne ""} {
     puts "check_setup:\n$setup_text"
 }
 if {$unconstrained || [string trim $setup_text] ne ""} {
-    puts "FAIL top at $corner: constraints incomplete"
+    puts "FAIL top at $corner, $grade ps: constraints incomplete"
     exit 1
 }
 if {![dict get $constrained max] || ![dict get $constrained min]} {
-    puts "FAIL top at $corner: no timed path"
+    puts "FAIL top at $corner, $grade ps: no timed path"
     exit 1
 }

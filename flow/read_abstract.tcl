@@ -14,16 +14,26 @@ if {$master eq "NULL"} {
     exit 1
 }
 
-# Obstruction boxes by layer
+# Obstruction boxes and design rule widths by layer
 set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set boxes {}
+set widths {}
 foreach box [$master getObstructions] {
-    dict incr boxes [[$box getTechLayer] getName]
+    set layer [[$box getTechLayer] getName]
+    dict incr boxes $layer
+    if {[$box getDesignRuleWidth] > 0} {
+        dict set widths $layer [expr {double([$box getDesignRuleWidth]) / $units}]
+    }
 }
 set counts {}
 dict for {layer count} $boxes {
     lappend counts "$layer $count"
 }
+set rules {}
+dict for {layer width} $widths {
+    lappend rules "$layer $width"
+}
 puts [format "abstract %s: %s, %.3f by %.3f um, %d pins, obstructions %s" $::env(ABSTRACT_LEF) [$master getName] \
     [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}] \
     [llength [$master getMTerms]] [join $counts ", "]]
+puts "abstract design rule widths (um): [join $rules {, }]"

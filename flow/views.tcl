@@ -23,9 +23,10 @@ unset_timing_derate
 set model $views/$::env(DESIGN_TOP)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner -cell_name $::env(DESIGN_TOP) $model
 
-# Abstract once, with the slow corner
+# Abstract once, with the slow corner. This raw copy keeps every shape that
+# the writer gives, and abstract_full.py makes the hand-off abstract of it.
 if {$corner eq "ss"} {
-    write_abstract_lef $views/$::env(DESIGN_TOP).lef
+    write_abstract_lef $views/$::env(DESIGN_TOP)_raw.lef
 }
 
 # ------------------------------------------------------------------------------

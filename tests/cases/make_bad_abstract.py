@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# make_bad_abstract.py  Damaged release 1.2 abstracts for the abstract check
+# make_bad_abstract.py  Damaged abstracts for the abstract check
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -66,14 +66,35 @@ def punch_hole(lines, layer, side):
     return lines
 
 
+# Every obstruction on the layer goes, with its LAYER line.
+def open_layer(lines, layer):
+    inside, current, kept, dropped = False, None, [], 0
+    for line in lines:
+        words = line.split()
+        if words == ["OBS"]:
+            inside = True
+        elif inside and words == ["END"]:
+            inside, current = False, None
+        elif inside and words[:1] == ["LAYER"]:
+            current = words[1]
+        if inside and current == layer:
+            dropped += words[:1] == ["RECT"]
+            continue
+        kept.append(line)
+    if not dropped:
+        sys.exit(f"make_bad_abstract: no {layer} obstruction")
+    return kept
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Writes an abstract with one pin moved and one with a hole")
-    parser.add_argument("abstract", help="release 1.2 abstract LEF")
+    parser = argparse.ArgumentParser(description="Writes an abstract with one pin moved, one with a hole and one with a layer open")
+    parser.add_argument("abstract", help="abstract LEF")
     parser.add_argument("out", help="folder for the damaged copies")
     parser.add_argument("--pin", default="cfg_ack")
     parser.add_argument("--offset", type=float, default=0.048, help="pin shift in x, um (one M5 track)")
     parser.add_argument("--layer", default="M5")
     parser.add_argument("--side", type=float, default=2.0, help="side of the square hole, um")
+    parser.add_argument("--open", default="M3", help="layer left without obstructions")
     arguments = parser.parse_args()
 
     lines = open(arguments.abstract).read().splitlines()
@@ -84,6 +105,8 @@ def main():
         handle.write("\n".join(move_pin(list(lines), arguments.pin, arguments.offset)) + "\n")
     with open(os.path.join(arguments.out, f"bad_{arguments.layer.lower()}_hole.lef"), "w") as handle:
         handle.write("\n".join(punch_hole(list(lines), arguments.layer, arguments.side)) + "\n")
+    with open(os.path.join(arguments.out, f"bad_{arguments.open.lower()}_open.lef"), "w") as handle:
+        handle.write("\n".join(open_layer(list(lines), arguments.open)) + "\n")
 
 
 if __name__ == "__main__":
