@@ -25,3 +25,4 @@ eco1_01_stage,2026-12-21,5be3820,6_final,22.6,0.0,10.7,,0,13693,24901,ECO 1 stag
 signoff_10_eco,2026-12-21,90dec36,6_final,31.9,0.0,10.2,0,0,13693,24901,make signoff --record of release 1.1 and ECO 1: SIGNOFF PASS 29 and 30; ECO frozen 7 of 7 (except _24588_ and the four new clock sinks); cells added 16 of at most 32; power 39.7 mW; setup +31.9 ps; hold +10.2 ps; mutants 30 of 30 on the ECO's testbench; own checks and view read-back of both pass
 signoff_11_release,2026-12-21,85f9f79,6_final,31.9,0.0,10.2,0,0,13693,24901,release 1.2: make signoff --release from a clean checkout: SIGNOFF PASS 30 (release 1.1) and 31 (ECO 1) with the release bars; own checks and view read-back of both pass; figures repeat signoff_10; ECO DEF and netlist byte-identical to signoff_10
 rebuild_01_releases,2026-12-21,ce9e1f1 7bdf5c6,6_final,,,,,,,,clean clones of release 1.1 and release 1.0 run make final views without error; each one's LEF and Liberty equal its committed views; release 1.1 final DEF equals the ECO base
+views_03_abstract_top,2026-12-21,053beb2,views,-26.8,,15.7,,0,,,from release 1.2 views (85f9f79 build): abstract with DESIGNRULEWIDTH on M1 to M7; two-instance top routed with 0 router and 0 OpenROAD markers (752 on release 1.2 abstract); no wire off the pins inside a block; 974 of 974 pins connected; top setup at SS +29.2 ps at 889 and -26.8 ps at 833
