@@ -27,3 +27,4 @@ signoff_11_release,2026-12-21,85f9f79,6_final,31.9,0.0,10.2,0,0,13693,24901,rele
 rebuild_01_releases,2026-12-21,ce9e1f1 7bdf5c6,6_final,,,,,,,,clean clones of release 1.1 and release 1.0 run make final views without error; each one's LEF and Liberty equal its committed views; release 1.1 final DEF equals the ECO base
 lockstep_01_release12,2026-12-21,843d6e1,rtl,,,,,,,,RTL in lockstep with release 1.2 (85f9f79 with eco/rtl.patch): seeds 1 and 2 each 52054 cycles with 3458 directed vectors (sat16 and sat12 edges 48 points each; LLR clip 24; bitmap selects 256) and random patterns with exempt codes: 0 differences; a sat16 bound one too high gives 46 and is missed by the random traffic alone
 lockstep_01_release12_netlist,2026-12-21,843d6e1,6_final,,,,,,,,release 1.2's final netlist (kit models; zero delay; one seed; all directed vectors) in lockstep with release 1.2's RTL: 52054 cycles with 0 differences; main's placed scan netlist also 0; one AND2 swapped for an OR2 gives 2970
+views_03_abstract_top,2026-12-21,053beb2,views,-26.8,,15.7,,0,,,from release 1.2 views (85f9f79 build): abstract with DESIGNRULEWIDTH on M1 to M7; two-instance top routed with 0 router and 0 OpenROAD markers (752 on release 1.2 abstract); no wire off the pins inside a block; 974 of 974 pins connected; top setup at SS +29.2 ps at 889 and -26.8 ps at 833
