@@ -18,7 +18,7 @@ export TAP_CELL TAP_DISTANCE SUPPLY_PIN_LAYER TAP_RULE SUPPLY_LAYERS
 export SCAN_CHAINS SCAN_FLOP_MAP SCAN_CELLS LOCKUP_CELL LOCKUP_CELLS SYNC_FIRST_STAGE
 export PLACE_UTIL_MAX
 export FINAL_SOURCE FILL_CELLS PHYSICAL_CELLS
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW BITMAP_CLOCK_LEAD MACRO_GATE_DELAY MACRO_CLOCK_TOLERANCE MACRO_GATE_REACH CLOCK_INSERTION_MAX CLOCK_SKEW_MAX PORT_SKEW_MAX SETUP_MARGIN HOLD_MARGIN ROUTE_TIME_LIMIT
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW BITMAP_CLOCK_LEAD MACRO_GATE_DELAY MACRO_CLOCK_TOLERANCE MACRO_GATE_REACH CLOCK_TRIM_BUFFERS CLOCK_INSERTION_MAX CLOCK_SKEW_MAX PORT_SKEW_MAX SETUP_MARGIN HOLD_MARGIN ROUTE_TIME_LIMIT
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PATH_WEIGHT_ROW SLVT_SHARE_MAX BITMAP_TAG_PORTS
 
 PYTHON = python3
@@ -112,13 +112,13 @@ ci-flow: check-floorplan
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Function checks of the sign-off command, the own RTL checks (latency, reset
-# to known outputs, the reference model), the flow through global placement
-# with its checks, equivalence of that netlist with the RTL, the early
-# sign-off of the placed constraints and taps, and the function checks of the
-# ECO's configuration on the patched copy. Every step runs; the target fails
-# if any failed, and the last line counts them.
-CI_STEPS = ci-function check-latency check-reset-x check-model ci-flow equiv ci-early
+# Function checks of the sign-off command in both grades, the own RTL checks
+# (latency, reset to known outputs, the reference model, the lockstep against
+# release 1.2), the flow through global placement at 833 ps with its checks,
+# equivalence of that netlist with the RTL, and the early sign-off of the
+# placed constraints and taps in both grades. Every step runs; the target
+# fails if any failed, and the last line counts them.
+CI_STEPS = ci-function check-latency check-reset-x check-model check-lockstep ci-flow equiv ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -129,13 +129,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Both grades share the RTL, so mutants and coverage run once, at 1.125 GHz.
 ci-function:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out build/signoff/$(DESIGN_TOP)-function
+	signoff run signoff/$(DESIGN_TOP)_1200.toml --only lock,design,bench -j 8 \
+	  --out build/signoff/$(DESIGN_TOP)_1200-function
 
 ci-early: $(BUILD)/3_2_scan.odb
-	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/3_2_scan.def -j 8 \
-	  --out build/signoff/$(DESIGN_TOP)-early
+	for grade in $(GRADES); do \
+	  name=$${grade%%:*}; \
+	  signoff run signoff/$$name.toml --early $(BUILD)/3_2_scan.def -j 8 --out build/signoff/$$name-early || exit 1; \
+	done
 
 picture: $(BUILD)/3_3_place.png
 
@@ -156,7 +161,7 @@ REPORT_SCRIPTS = flow/report_timing.tcl flow/report_clock.tcl flow/report_paths.
 
 $(BUILD)/4_cts.sha256: $(BUILD)/3_3_place.odb $(SDC_FILES) flow/cts.tcl flow/macro_clocks.tcl flow/read_design.tcl $(REPORT_SCRIPTS) $(PNR_HOOKS) FORCE
 	$(call stamp,"$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(BITMAP_TAG_PORTS)" \
-	  "$(BITMAP_CLOCK_LEAD) $(MACRO_GATE_DELAY) $(MACRO_CLOCK_TOLERANCE) $(MACRO_GATE_REACH) $(PORT_SKEW_MAX)")
+	  "$(BITMAP_CLOCK_LEAD) $(MACRO_GATE_DELAY) $(MACRO_CLOCK_TOLERANCE) $(MACRO_GATE_REACH) $(PORT_SKEW_MAX) $(CLOCK_TRIM_BUFFERS)")
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sha256
 	$(PNR_RUN) -log $(LOGS)/4_cts.log flow/cts.tcl > /dev/null
@@ -234,8 +239,11 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.png.sha256
 VIEWS        = $(BUILD)/views
 ABSTRACT_RAW = $(VIEWS)/$(DESIGN_TOP)_raw.lef
 
+# Sign-off configuration and clock period in ps of each grade
+GRADES = $(DESIGN_TOP):889 $(DESIGN_TOP)_1200:833
+
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP).lef \
-       $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc) \
+       $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(firstword $(subst :, ,$(grade)))_$(mode).sdc)) \
        $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).gds
 
 $(VIEWS)/views.sha256: $(BUILD)/6_final.odb $(SDC_FILES) flow/views.tcl flow/views_sdc.tcl flow/view_header.py \
@@ -258,8 +266,15 @@ $(VIEWS)/$(DESIGN_TOP).lef: $(ABSTRACT_RAW) flow/abstract_full.py
 	$(PYTHON) flow/abstract_full.py $< --tech-lef $(TECH_LEF) --title "Abstract of $(DESIGN_TOP)" -o $@ \
 	  | tee $(REPORTS)/abstract_full.rpt
 
-$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(VIEWS)/views.sha256
-	VIEW_MODE=$* FLOW_SDC=constraints/$*.sdc $(PNR_RUN) -log $(LOGS)/views_$*_sdc.log flow/views_sdc.tcl > /dev/null
+# The constraints of each mode at each grade's period: NAME_MODE.sdc, with
+# NAME the grade's sign-off configuration
+define view_sdc
+$(VIEWS)/$(1)_$(3).sdc: $(VIEWS)/views.sha256
+	CLK_PERIOD=$(2) VIEW_MODE=$(3) VIEW_SDC=$$@ FLOW_SDC=constraints/$(3).sdc \
+	  $$(PNR_RUN) -log $$(LOGS)/views_$(1)_$(3)_sdc.log flow/views_sdc.tcl > /dev/null
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),\
+  $(eval $(call view_sdc,$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade))),$(mode)))))
 
 $(VIEWS)/$(DESIGN_TOP).v: $(VIEWS)/views.sha256
 	cp $(BUILD)/6_final.v $@
@@ -425,19 +440,20 @@ commit-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.1 and then its ECO: for each, the command, the own checks and the
-# read-back of the views all run, and the target fails if any fails.
-# SIGNOFF_ARGS passes --record or --release to both runs of the command.
+# The one layout, then for each grade the command, and the own checks of
+# both grades and the read-back of the views, abstract and routed top. All
+# run, and the target fails if any fails. SIGNOFF_ARGS passes --record or
+# --release to both runs of the command.
 SIGNOFF_ARGS ?=
 
-signoff: final views eco1 eco-synth views-eco1
+signoff: final views
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_TOP) || status=1; \
+	for grade in $(GRADES); do \
+	  name=$${grade%%:*}; \
+	  signoff run signoff/$$name.toml $(SIGNOFF_ARGS) --out build/signoff/$$name || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory -j 3 check-views || status=1; \
-	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) --out build/signoff/$(ECO_NAME) || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
-	$(MAKE) --no-print-directory -j 3 check-views-eco1 || status=1; \
+	$(MAKE) --no-print-directory -j 3 check-views check-abstract check-top-route || status=1; \
 	exit $$status
 
 clean:

@@ -11,5 +11,5 @@ read_spef $build/6_final.spef
 read_constraints
 set_propagated_clock [all_clocks]
 
-file mkdir $build/views
-write_sdc $build/views/$::env(DESIGN_TOP)_$::env(VIEW_MODE).sdc
+file mkdir [file dirname $::env(VIEW_SDC)]
+write_sdc $::env(VIEW_SDC)

@@ -11,7 +11,7 @@ set max_skew    [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_M
 # Macros on port paths are held to sign-off's bound on port-path registers,
 # 5% of the period from the mean register arrival.
 set port_macros [expr {[info exists ::env(MACROS_BITMAP)] ? $::env(MACROS_BITMAP) : "*g_bitmap*u_ram"}]
-set port_bound  [expr {[info exists ::env(PORT_SKEW_MAX)] ? $::env(PORT_SKEW_MAX) : 44.45}]
+set port_bound  [expr {0.05 * [get_property [get_clocks clk] period]}]
 set failures {}
 
 foreach clock_name {clk cfg_clk} {

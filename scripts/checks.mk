@@ -118,15 +118,22 @@ check-scan: $(CHECKS_DIR)/scan.log
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_scan.py $(SCAN_NETLIST) --log $< | tee $(REPORTS)/own_scan.rpt
 
-check-stage-balance:
-	@mkdir -p $(REPORTS)
-	CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_CLOCKS=$(CHECK_CLOCKS) $(CHECK_RUN) scripts/check_stage_balance.tcl \
-	  2>&1 | $(CHECK_FILTER) | tee $(REPORTS)/own_stage_balance.rpt
+# The stage window and the bound on the bitmap clock pins follow the period,
+# so both run at the period of each grade.
+GRADE_PERIODS = 889 833
 
-check-clock-tree:
+check-stage-balance: $(foreach period,$(GRADE_PERIODS),check-stage-balance-$(period))
+check-clock-tree: $(foreach period,$(GRADE_PERIODS),check-clock-tree-$(period))
+
+check-stage-balance-%:
 	@mkdir -p $(REPORTS)
-	CHECK_LAYOUT=$(TREE_LAYOUT) $(CHECK_RUN) scripts/check_clock_tree.tcl \
-	  2>&1 | $(CHECK_FILTER) | tee $(REPORTS)/own_clock_tree.rpt
+	CLK_PERIOD=$* CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_CLOCKS=$(CHECK_CLOCKS) $(CHECK_RUN) scripts/check_stage_balance.tcl \
+	  2>&1 | $(CHECK_FILTER) | tee $(REPORTS)/own_stage_balance_$*.rpt
+
+check-clock-tree-%:
+	@mkdir -p $(REPORTS)
+	CLK_PERIOD=$* CHECK_LAYOUT=$(TREE_LAYOUT) $(CHECK_RUN) scripts/check_clock_tree.tcl \
+	  2>&1 | $(CHECK_FILTER) | tee $(REPORTS)/own_clock_tree_$*.rpt
 
 # ------------------------------------------------------------------------------
 # Each check on an input that it must reject
@@ -139,7 +146,7 @@ check-clock-tree:
 # in chain 0, the stitched netlist (whose scan inputs are not yet buffered)
 # with chain 3 cut at its input, a 2 ns clock for the
 # stage balance, the placed layout without a clock tree, the layout with a
-# tree against a 5 ps bound on the bitmap clock pins, the placed layout
+# tree at a 100 ps period (a 5 ps bound on the bitmap clock pins), the placed layout
 # on a die wider than the frozen outline, and the views with one port dropped
 # from the LEF and one setup arc from the slow Liberty.
 BAD = $(CHECKS_DIR)/bad
@@ -174,11 +181,9 @@ own-checks-bad: own-checks-bad-lockstep $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/mod
 	$(call expect_failure,scan_log,python3 scripts/check_scan.py $(SCAN_NETLIST) --log $(BAD)/scan.log,chain 0: 1 of)
 	sed '0,/\.SI(scan_in\[3\])/s//.SI(1'"'"'b0)/' $(BUILD)/3_2_scan.v > $(BAD)/scan_cut.v
 	$(call expect_failure,scan_netlist,python3 scripts/check_scan.py $(BAD)/scan_cut.v --cycles $(BAD)/scan.args,chain 3 has no next)
-	sed 's/-period 889/-period 2000/' constraints/clocks_func.sdc > $(BAD)/clocks_func.sdc
-	sed 's|constraints/clocks_func.sdc|$(BAD)/clocks_func.sdc|' constraints/func.sdc > $(BAD)/func.sdc
-	$(call expect_failure,stage_balance,env CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SDC=$(BAD)/func.sdc $(CHECK_RUN) scripts/check_stage_balance.tcl,is outside)
+	$(call expect_failure,stage_balance,env CLK_PERIOD=2000 CHECK_LAYOUT=$(CHECK_LAYOUT) $(CHECK_RUN) scripts/check_stage_balance.tcl,is outside)
 	$(call expect_failure,clock_tree,env CHECK_LAYOUT=$(BUILD)/3_3_place.def $(CHECK_RUN) scripts/check_clock_tree.tcl,insertion delay)
-	$(call expect_failure,clock_port_macro,env CHECK_LAYOUT=$(TREE_LAYOUT) PORT_SKEW_MAX=5 $(CHECK_RUN) scripts/check_clock_tree.tcl,from the mean register arrival)
+	$(call expect_failure,clock_port_macro,env CLK_PERIOD=100 CHECK_LAYOUT=$(TREE_LAYOUT) $(CHECK_RUN) scripts/check_clock_tree.tcl,from the mean register arrival)
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 200016 130950 ) ;/' $(BUILD)/3_3_place.def > $(BAD)/outline.def
 	$(call expect_failure,floorplan,python3 scripts/check_floorplan.py $(BAD)/outline.def,FAIL  frozen outline)
 	python3 tests/cases/make_bad_views.py $(BAD) --lef $(VIEWS)/$(DESIGN_TOP).lef --lib $(VIEWS)/$(DESIGN_TOP)_ss.lib
