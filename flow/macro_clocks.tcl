@@ -70,13 +70,37 @@ proc register_mean {clock_name} {
     return [expr {$total / $count}]
 }
 
-# Tree nets: driven by a buffer or inverter, and carrying the clock
+# Port at the root of a tree net, traced back through its buffers
+proc tree_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Tree nets of clk: driven by a buffer or inverter, and carrying the clock
 proc tree_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+                && [tree_root $net] eq "clk"} {
                 lappend nets [list $net $iterm]
             }
         }
@@ -156,14 +180,93 @@ proc attach_macro_gates {detached} {
             }
             if {abs($miss) <= $::env(MACRO_CLOCK_TOLERANCE)} break
         }
+        # A bitmap whose best join lands late takes an earlier tree net through
+        # one trim buffer beside its gate, where the tree's levels leave no net
+        # at the arrival that the lead asks for.
+        set trim {}
+        if {$lead > 0 && [llength $best] && [lindex $best 0] > $::env(MACRO_CLOCK_TOLERANCE)} {
+            set early {}
+            foreach candidate $candidates {
+                lassign $candidate net arrival distance
+                set ahead [expr {$target - ($arrival + $gate_delay)}]
+                if {$ahead > 0 && $ahead < 3 * [lindex $best 0] + 20} {
+                    lappend early [list $ahead $net]
+                }
+            }
+            set name [string map {. _ [ _ ] _ \\ {}} $macro_name]_clock_trim
+            foreach pair [lrange [lsort -real -index 0 $early] 0 3] {
+                set net [lindex $pair 1]
+                foreach master_name $::env(CLOCK_TRIM_BUFFERS) {
+                    set buffer [trim_buffer $name $master_name $net $clock_pin]
+                    estimate_parasitics -placement
+                    set reached [pin_arrival $macro_name/clk]
+                    set miss [expr {$reached - $target}]
+                    puts [format "  trim %s from %s: clock pin at %.1f ps" $master_name [$net getName] $reached]
+                    if {$mean - $reached > $::env(PORT_SKEW_MAX)} continue
+                    if {abs($miss) < abs([lindex $best 0])} {
+                        set best [list $miss $net $reached]
+                        set trim $master_name
+                    }
+                }
+            }
+            if {$trim eq ""} {
+                remove_trim_buffer $name $clock_pin
+            }
+        }
+
         if {![llength $best]} {
             error "no tree net within reach brings the clock of $macro_name inside its bound"
         }
         lassign $best miss net reached
-        catch {$clock_pin disconnect}
-        $clock_pin connect $net
-        puts [format "macro clock %s: gate on %s, clock pin at %.1f ps, target %.1f, off %+.1f" \
-                  $macro_name [$net getName] $reached $target $miss]
+        if {$trim ne ""} {
+            trim_buffer $name $trim $net $clock_pin
+            set how "through $trim from"
+        } else {
+            catch {$clock_pin disconnect}
+            $clock_pin connect $net
+            set how "on"
+        }
+        puts [format "macro clock %s: gate %s %s, clock pin at %.1f ps, target %.1f, off %+.1f" \
+                  $macro_name $how [$net getName] $reached $target $miss]
     }
     estimate_parasitics -placement
+}
+
+# One buffer between a tree net and a gate's clock pin, beside the gate;
+# made once under its name and then given the master asked for
+proc trim_buffer {name master_name net clock_pin} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no cell $master_name for the clock trim buffer"
+    }
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        lassign [pin_location $clock_pin] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setSourceType TIMING
+    } else {
+        $buffer swapMaster $master
+    }
+    set input [$buffer findITerm A]
+    catch {$input disconnect}
+    $input connect $net
+    catch {$clock_pin disconnect}
+    $clock_pin connect [$block findNet $name]
+    return $buffer
+}
+
+proc remove_trim_buffer {name clock_pin} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst $name]
+    if {$buffer ne "NULL"} {
+        catch {$clock_pin disconnect}
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy [$block findNet $name]
+    }
 }

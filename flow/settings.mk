@@ -161,6 +161,9 @@ MACRO_GATE_DELAY      = 45
 MACRO_CLOCK_TOLERANCE = 3
 MACRO_GATE_REACH      = 90
 
+# Buffers that may trim a bitmap gate's join onto an earlier tree net
+CLOCK_TRIM_BUFFERS    = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+
 # Limits of the specification at the slow corner, in ps, and sign-off's bound
 # on port-path registers (5% of the 833 ps period), which the bitmap clock
 # pins keep
