@@ -65,16 +65,13 @@ proc write_stage {name} {
 
 # Hold delay on the sample valid and tag pins would also slow the bitmap row
 # compare and the gate enables, which are timed against the bitmaps' early
-# clock. Their pin and input buffer nets are held while timing is repaired,
-# so hold delay lands on the branches to the SRAM and register pins that need it.
+# clock. Their pin nets are held while timing is repaired, so hold delay goes
+# behind the input buffers, in front of the SRAM and register pins that need
+# it alone.
 proc repair_setup_and_hold {} {
     set ports [get_ports $::env(BITMAP_TAG_PORTS)]
     set nets [get_nets -of_objects $ports]
-    foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
-        set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-        set nets [concat $nets [get_nets -of_objects $outputs]]
-    }
-    puts "timing repair keeps [llength $nets] nets of [llength $ports] tag pins as they are"
+    puts "timing repair keeps the [llength $nets] nets of [llength $ports] tag pins as they are"
     set_dont_touch $nets
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
