@@ -243,7 +243,7 @@ proc trim_buffer {name master_name net clock_pin} {
     set buffer [$block findInst $name]
     if {$buffer eq "NULL"} {
         set buffer [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$buffer findITerm Y] connect $output
         lassign [pin_location $clock_pin] x y
@@ -257,7 +257,7 @@ proc trim_buffer {name master_name net clock_pin} {
     catch {$input disconnect}
     $input connect $net
     catch {$clock_pin disconnect}
-    $clock_pin connect [$block findNet $name]
+    $clock_pin connect [$block findNet ${name}_net]
     return $buffer
 }
 
@@ -267,6 +267,6 @@ proc remove_trim_buffer {name clock_pin} {
     if {$buffer ne "NULL"} {
         catch {$clock_pin disconnect}
         odb::dbInst_destroy $buffer
-        odb::dbNet_destroy [$block findNet $name]
+        odb::dbNet_destroy [$block findNet ${name}_net]
     }
 }
