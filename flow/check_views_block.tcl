@@ -42,8 +42,9 @@ read_spef $::env(VIEW_SPEF)
 # ------------------------------------------------------------------------------
 
 # The model drops port budgets, exceptions and clock uncertainty, and is
-# written without the input driver. Only the commands below are taken from
-# the mode's files, so that the figures here are counted the same way.
+# written without the input driver. Only the commands below, and the periods
+# that the clocks take, are taken from the mode's files, so that the figures
+# here are counted the same way.
 set model_commands {create_clock set_case_analysis set_load}
 
 proc source_model_lines {file commands} {
@@ -60,7 +61,7 @@ proc source_model_lines {file commands} {
         set name [lindex [regexp -inline {^\S+} $words] 0]
         if {$name eq "source" && [string match constraints/* [lindex $words 1]]} {
             source_model_lines [lindex $words 1] $commands
-        } elseif {$name in $commands} {
+        } elseif {$name in $commands || ($name eq "set" && [string match period(* [lindex $words 1]])} {
             uplevel #0 $words
         }
     }
