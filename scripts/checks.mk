@@ -162,7 +162,19 @@ define expect_failure
 	fi
 endef
 
-own-checks-bad: own-checks-bad-lockstep $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/model_basic.log
+# The bitmap row compare stuck at a miss (tests/cases/bad_miss_stuck.patch):
+# every capture reads the bitmaps, which changes no port in any cycle, so the
+# testbench cannot see it and the bitmap read check must
+$(BAD)/miss_stuck/model_workload.sim: $(MODEL_CASE_DIR)/workload.stim tests/model_harness.sv \
+                                      tests/cases/bad_miss_stuck.patch $(RTL_SOURCES) $(SIM_MODELS)
+	rm -rf $(@D) && mkdir -p $(@D) && cp -r rtl $(@D)/
+	patch -d $(@D) -p1 --fuzz=0 --batch --no-backup-if-mismatch < tests/cases/bad_miss_stuck.patch
+	printf '%s\n' $(addprefix $(@D)/,$(RTL_SOURCES)) $(SIM_MODELS) tests/model_harness.sv > $(@D)/model.f
+	$(SIM_RUN) -f $(@D)/model.f --top model_harness --no-assert +stim=$(MODEL_CASE_DIR)/workload.stim \
+	  > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+own-checks-bad: own-checks-bad-lockstep $(BAD)/miss_stuck/model_workload.sim $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/model_basic.log
 	@mkdir -p $(BAD)
 	python3 tests/cases/make_bad_inputs.py $(BAD)
 	$(call expect_failure,latency,python3 scripts/check_latency.py $(BAD)/bad_latency.log,latency differs)
@@ -176,6 +188,7 @@ own-checks-bad: own-checks-bad-lockstep $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/mod
 	$(call expect_failure,model_end,python3 scripts/model_dump.py $(BAD)/model_basic.sim,no end of dump)
 	awk '/^# bitmap edge/ && $$6 == "1" && $$10 == "00" && !done { $$10 = "10"; done = 1 } { print }' $(CHECKS_DIR)/model_basic.sim > $(BAD)/bitmap_reads.sim
 	$(call expect_failure,bitmap_reads,python3 scripts/check_bitmap_reads.py $(BAD)/bitmap_reads.sim --max-share 100,edges differ from the hold rule)
+	$(call expect_failure,bitmap_miss_stuck,python3 scripts/check_bitmap_reads.py $(BAD)/miss_stuck/model_workload.sim,edges differ from the hold rule)
 	end=$$(awk '/^SHIFT END/ { print $$3 }' $<); \
 	awk -v cycle=$$((end - 200)) '$$1 == "SHIFT" && $$2 == cycle { bit = substr($$4, 12, 1); $$4 = substr($$4, 1, 11) (1 - bit) } { print }' $< > $(BAD)/scan.log
 	$(call expect_failure,scan_log,python3 scripts/check_scan.py $(SCAN_NETLIST) --log $(BAD)/scan.log,chain 0: 1 of)
