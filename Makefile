@@ -64,9 +64,20 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sha256
 
 floorplan: $(BUILD)/2_floorplan.odb
 
+# The released abstract, whose pins the floorplan places and the abstract
+# check compares, is read from version control anew at every run. The copy is
+# rewritten only when it changes.
+RELEASED_NAME = release 1.2
+RELEASED_LEF  = $(BUILD)/released_$(DESIGN_TOP).lef
+
+$(RELEASED_LEF): FORCE
+	@mkdir -p $(@D)
+	git show $(RELEASED_COMMIT):$(RELEASED_ABSTRACT) > $@.part
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/floorplan.tcl flow/macro_gates.tcl flow/macro_clocks.tcl flow/pdn.tcl flow/scan_swap.tcl flow/read_design.tcl
 
-$(BUILD)/2_floorplan.sha256: $(BUILD)/1_synth.v $(SDC_FILES) $(FLOORPLAN_SCRIPTS) FORCE
+$(BUILD)/2_floorplan.sha256: $(BUILD)/1_synth.v $(RELEASED_LEF) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) FORCE
 	$(call stamp,"$(DIE_AREA) $(CORE_AREA) $(CORE_UTILIZATION_MAX) $(MACRO_HALO) $(MACRO_CHANNEL)" \
 	  "$(MACRO_EDGE_GAP) $(BITMAP_GAP) $(MACRO_GATE_CELL) $(TAP_DISTANCE) $(SCAN_FLOP_MAP)" \
 	  "$(PINS_WEST_UPPER) $(PINS_WEST_LOWER) $(PINS_MID_WEST) $(PINS_EAST_UPPER) $(PINS_EAST_LOWER)" \
@@ -74,7 +85,8 @@ $(BUILD)/2_floorplan.sha256: $(BUILD)/1_synth.v $(SDC_FILES) $(FLOORPLAN_SCRIPTS
 	  "$(MACROS_DATA_INWARD)")
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha256
-	$(PYTHON) flow/floorplan.py $(BUILD)/1_synth.v -o $(BUILD)/floorplan_plan.tcl | tee $(REPORTS)/floorplan_plan.rpt
+	$(PYTHON) flow/floorplan.py $(BUILD)/1_synth.v --pins $(RELEASED_LEF) -o $(BUILD)/floorplan_plan.tcl \
+	  | tee $(REPORTS)/floorplan_plan.rpt
 	$(PNR_RUN) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl > /dev/null
 
 # ------------------------------------------------------------------------------
@@ -327,18 +339,7 @@ check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/block_$(corner).tsv
 # is read from version control, then the cover of M1 to M7, the block's own
 # metal by its outline and in the cut-outs, and a read of the abstract in
 # OpenROAD and in the router
-RELEASED_COMMIT   = 85f9f79
-RELEASED_ABSTRACT = views/eco1/$(DESIGN_TOP).lef
-RELEASED_NAME     = release 1.2
-RELEASED_LEF      = $(VIEWS_CHECK)/released_$(DESIGN_TOP).lef
-
 .PHONY: check-abstract check-top-route
-# Read anew at every run; the copy is rewritten only when it changes.
-$(RELEASED_LEF): FORCE
-	@mkdir -p $(@D)
-	git show $(RELEASED_COMMIT):$(RELEASED_ABSTRACT) > $@.part
-	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
-
 check-abstract: $(VIEWS)/$(DESIGN_TOP).lef $(ABSTRACT_RAW) $(RELEASED_LEF) $(BUILD)/6_final.def \
                 flow/check_abstract.py flow/read_abstract.tcl flow/route_shapes.py
 	@mkdir -p $(REPORTS) $(LOGS)

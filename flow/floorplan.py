@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# floorplan.py  Outline, macro slots and pin regions of sdm
+# floorplan.py  Outline, macro slots and pins of sdm
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -34,6 +34,35 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_pins(path, top):
+    """Signal pins of the released abstract: layer and rectangle of each."""
+    pins, name, use, layer, inside = {}, None, None, None, False
+    with open(path) as text:
+        for line in text:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                inside = words[1] == top
+            elif not inside:
+                continue
+            elif words[0] == "PIN":
+                name, use, layer = words[1], "SIGNAL", None
+            elif words[0] == "USE" and name:
+                use = words[1]
+            elif words[0] == "LAYER" and name:
+                layer = words[1]
+            elif words[0] == "RECT" and name and use == "SIGNAL":
+                if name in pins:
+                    sys.exit(f"floorplan: pin {name} has more than one shape in {path}")
+                pins[name] = (layer, *(float(value) for value in words[1:5]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    if not pins:
+        sys.exit(f"floorplan: no signal pins of {top} in {path}")
+    return pins
+
+
 def read_netlist(path):
     """Instances by master, and the top's ports with their bits."""
     instances, ports = [], []
@@ -59,6 +88,7 @@ def read_netlist(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--pins", required=True, help="released abstract whose pins the block keeps")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -171,29 +201,49 @@ def main():
                      slots["weight", 0][0] - halo, min(bitmap_top, y1 - gap)))
 
     # ------------------------------------------------------------------------------
-    # Pin regions (die coordinates along each edge)
+    # Pins
     # ------------------------------------------------------------------------------
 
+    # Every pin keeps the shape and place of the released abstract. Each must
+    # still lie on the edge that its interface is given.
     def named(patterns):
         return [port for port in ports if any(fnmatch(port, pattern) for pattern in patterns.split())]
 
-    mid = die_height / 2
-    regions = [
-        ("left", mid - 3, mid + 3, named(setting("PINS_MID_WEST"))),
-        ("left", mid + 6, y1 - 1, named(setting("PINS_WEST_UPPER"))),
-        ("left", y0 + 1, mid - 6, named(setting("PINS_WEST_LOWER"))),
-        ("right", mid + 3, y1 - 1, named(setting("PINS_EAST_UPPER"))),
-        ("right", y0 + 1, mid - 3, named(setting("PINS_EAST_LOWER"))),
-        ("bottom", x0 + 0.05 * core_width, x0 + 0.55 * core_width, named(setting("PINS_SOUTH_WEST"))),
-        ("bottom", x0 + 0.60 * core_width, x0 + 0.95 * core_width, named(setting("PINS_SOUTH_EAST"))),
+    sides = [
+        ("left", named(setting("PINS_MID_WEST") + " " + setting("PINS_WEST_UPPER") + " " + setting("PINS_WEST_LOWER"))),
+        ("right", named(setting("PINS_EAST_UPPER") + " " + setting("PINS_EAST_LOWER"))),
+        ("bottom", named(setting("PINS_SOUTH_WEST") + " " + setting("PINS_SOUTH_EAST"))),
     ]
-    placed = [pin for region in regions for pin in region[3]]
-    missing = sorted(set(ports) - set(placed))
+    side_of = {}
+    for side, names in sides:
+        for name in names:
+            if name in side_of:
+                sys.exit(f"floorplan: port {name} on two sides")
+            side_of[name] = side
+    missing = sorted(set(ports) - set(side_of))
     if missing:
         sys.exit(f"floorplan: ports without a side: {' '.join(missing[:8])}")
-    twice = sorted({pin for pin in placed if placed.count(pin) > 1})
-    if twice:
-        sys.exit(f"floorplan: ports on two sides: {' '.join(twice[:8])}")
+
+    released = read_pins(args.pins, setting("DESIGN_TOP"))
+    absent = sorted(set(ports) - set(released))
+    extra = sorted(set(released) - set(ports))
+    if absent or extra:
+        sys.exit(f"floorplan: ports and released pins differ: not released {' '.join(absent[:8])}; "
+                 f"not ports {' '.join(extra[:8])}")
+
+    def edge(box):
+        layer, left, bottom, right, top = box
+        if left <= 0.0:
+            return "left"
+        if right >= die_width:
+            return "right"
+        if bottom <= 0.0:
+            return "bottom"
+        return "top" if top >= die_height else "inside"
+
+    moved = [name for name in ports if edge(released[name]) != side_of[name]]
+    if moved:
+        sys.exit(f"floorplan: released pins off their interface's side: {' '.join(moved[:8])}")
 
     # ------------------------------------------------------------------------------
     # Plan
@@ -209,8 +259,10 @@ def main():
         for box in channels:
             plan.write("lappend channel_blockages {%.3f %.3f %.3f %.3f}\n" % box)
         plan.write("\n")
-        for edge, start, end, names in regions:
-            plan.write(f"lappend pin_regions {{{edge} {start:.3f} {end:.3f} {{{' '.join(names)}}}}}\n")
+        for name in ports:
+            layer, left, bottom, right, top = released[name]
+            plan.write(f"lappend pin_places {{{{{name}}} {layer} {(left + right) / 2:.4f} {(bottom + top) / 2:.4f} "
+                       f"{right - left:.4f} {top - bottom:.4f}}}\n")
 
     print(f"cells        {cell_area:10.1f} um2")
     print(f"scan flops   {scan_area:10.1f} um2 ({flops} flops)")

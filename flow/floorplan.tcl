@@ -51,6 +51,44 @@ foreach box $channel_blockages {
     [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
 }
 
+# The core straps stop at each macro's halo, so a row whose rail lies on the
+# edge of a halo has no supply via along the macro, and its cells would draw
+# their current along the rail from the next strap beyond it. Such a row is
+# cut back to the ends that lie clear of the macro's width.
+set cut_rows 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    foreach edge [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]] {
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            set reach [expr {[$row_box dy] / 2}]
+            if {abs([$row_box yMax] - $edge) >= $reach && abs([$row_box yMin] - $edge) >= $reach} continue
+            if {[$row_box xMax] <= $left || [$row_box xMin] >= $right} continue
+            set site [$row getSite]
+            set step [$row getSpacing]
+            set name [$row getName]
+            set orient [$row getOrient]
+            set x0 [$row_box xMin]
+            set x1 [$row_box xMax]
+            set y [$row_box yMin]
+            odb::dbRow_destroy $row
+            set west [expr {($left - $x0) / $step}]
+            set east [expr {($x1 - $right) / $step}]
+            if {$west > 0} {
+                odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west $step
+            }
+            if {$east > 0} {
+                odb::dbRow_create $block ${name}_east $site [expr {$x1 - $east * $step}] $y $orient HORIZONTAL $east $step
+            }
+            incr cut_rows
+        }
+    }
+}
+puts "rows on a halo edge cut back: $cut_rows"
+
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
@@ -90,17 +128,18 @@ foreach row [$block getRows] {
 }
 puts "taps added to short rows: $taps_added"
 
+
 source flow/macro_gates.tcl
 
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
-foreach region $pin_regions {
-    lassign $region edge start end names
-    set_io_pin_constraint -pin_names $names -region $edge:$start-$end
+# Each pin fixed at the place and size that the released abstract gives it
+foreach pin $pin_places {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
-place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -corner_avoidance 2
 
 # ------------------------------------------------------------------------------
 # Grid and scan flops

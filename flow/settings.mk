@@ -92,6 +92,11 @@ MACROS_WEIGHT    = *g_bank*u_bank*
 MACROS_RING_EVEN = *u_ring_even*
 MACROS_RING_ODD  = *u_ring_odd*
 
+# Pins frozen at release 1.2: every signal pin takes the shape and place that
+# the released abstract gives it, read from version control
+RELEASED_COMMIT   = 85f9f79
+RELEASED_ABSTRACT = views/eco1/sdm.lef
+
 # Pins by interface side
 PIN_LAYER_H      = M4
 PIN_LAYER_V      = M5
