@@ -28,3 +28,14 @@ rebuild_01_releases,2026-12-21,ce9e1f1 7bdf5c6,6_final,,,,,,,,clean clones of re
 lockstep_01_release12,2026-12-21,843d6e1,rtl,,,,,,,,RTL in lockstep with release 1.2 (85f9f79 with eco/rtl.patch): seeds 1 and 2 each 52054 cycles with 3458 directed vectors (sat16 and sat12 edges 48 points each; LLR clip 24; bitmap selects 256) and random patterns with exempt codes: 0 differences; a sat16 bound one too high gives 46 and is missed by the random traffic alone
 lockstep_01_release12_netlist,2026-12-21,843d6e1,6_final,,,,,,,,release 1.2's final netlist (kit models; zero delay; one seed; all directed vectors) in lockstep with release 1.2's RTL: 52054 cycles with 0 differences; main's placed scan netlist also 0; one AND2 swapped for an OR2 gives 2970
 views_03_abstract_top,2026-12-21,053beb2,views,-26.8,,15.7,,0,,,from release 1.2 views (85f9f79 build): abstract with DESIGNRULEWIDTH on M1 to M7; two-instance top routed with 0 router and 0 OpenROAD markers (752 on release 1.2 abstract); no wire off the pins inside a block; 974 of 974 pins connected; top setup at SS +29.2 ps at 889 and -26.8 ps at 833
+rollin_01_eco1,2026-12-21,6d4c834,rtl,,,,,,,,ECO 1 rolled into rtl/ model/ tests/ and tb/ equal to the lock: every file equal to the patched copy of make eco-source; signoff lock passes
+place_03_trial833,2026-12-21,2c21241,4_cts,-53.5,-63.6,4.4,,,13695,23660,release 1.2 RTL placed with the tree at 833 ps: smp_ready -38.2 ps (ten gates after the SRAM); tags to bitmap gate enable +8.3 ps behind a 48 ps hold buffer on smp_valid; broadcast +12.3 ps; stages 762.8 to 780.5 ps
+place_04_onehot,2026-12-21,8a93e27,4_cts,-26.7,-26.7,-26.7,,,,,attempt 1: one-hot bit select and enable with smp_valid last; tag nets held in hold repair: smp_ready -26.5 ps; gate enable +18.5 ps; hold at FF -26.7 ps at the bitmaps' ce_in
+place_05_wrappers,2026-12-21,f6fc8c0,4_cts,-31.1,-31.1,-0.2,,,,,attempt 2: SRAM enables held high; tag nets held in both repairs; joins bounded at 41.65 ps: smp_ready -27.7 ps; gate enable +53.6 ps; address +94.6 ps; bitmap lead 29.4 and 26.9 ps
+place_06_bitmap_flip,2026-12-21,52ddd1f,4_cts,-35.1,-35.1,-9.3,,,13751,,attempt 3: TRP1's bitmap turned MY: short wires on the read path but a later join and a deeper tree from synthesis: smp_ready -35.1 ps
+place_07_budget_trim,2026-12-21,022e4ab,4_cts,1.9,0.0,-3.5,,,13749,,attempt 4: smp_ready budgeted 60 ps tighter before the tree; bitmap joins trimmed: smp_ready +2.5 ps with the tree; stages 723.3 to 784.9 ps
+route_03_first833,2026-12-21,022e4ab,5_2_route,2.3,0.0,-13.1,0,0,13830,,first route at 833 ps: setup met; hold missed by 9.3 ps at the sample port registers behind held input buffer nets
+route_04_hold,2026-12-21,1cf7868,5_2_route,4.9,0.0,8.2,0,0,13830,,only the tag pins' nets held in repair: hold +20.2 ps at SS and +8.2 ps at FF; setup +4.9 ps (flow session with two corners)
+signoff_12_first1200,2026-12-21,d2fa0d7,6_final,19.9,0.0,8.1,0,0,,26222,sign-off at 1.2 GHz of route_04's layout: 28 checks pass; ir fails (VSS 4.1% in the top row between the bitmaps); the own abstract check finds 456 of 489 pins moved by the pin placer
+rebuild_02_release12,2026-12-21,85f9f79,6_final,,,,,,,,clean clone of release 1.2: make final views eco1 views-eco1 in 7 min 17 s; every committed view equal to the built one; ECO DEF and netlist equal to signoff_11's
+signoff_13_record,2026-12-21,b5cb0fa,6_final,13.9,0.0,8.6,0,0,13830,26222,make signoff --record in both grades: SIGNOFF PASS 29 at 1.125 GHz (setup +69.9 ps) and 29 at 1.2 GHz (setup +13.9 ps); hold +8.6 ps; power 40.14 and 42.75 mW; IR 1.24 and 1.32%; mean arrival 178.3 ps; own checks; views; abstract and routed top pass
