@@ -223,3 +223,64 @@ fix. The findings are listed below.
 |     |                                 |          | and fails if no element was   | for TRP1              | bad term            |
 |     |                                 |          | masked by a CSI pattern       |                       | (eco1_01_stage)     |
 +-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+
+--------------------------
+4 Release 2.0 findings
+--------------------------
+
+Release 2.0 is one new layout closed at 833 ps and signed off at 1.125 GHz and
+1.2 GHz (Abancay-SDM specification, section 19). The plan was reviewed by
+recomputing its budgets at 833 ps against the requirements, both grades'
+limits and release 1.2's records, which gave findings S1 to S5 below. These
+are the findings of that review and not those of section 1, which share their
+names. The specification carries every fix.
+
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| ID  | Failing case                    | Severity | Fix                           | Cover                 | Result              |
++=====+=================================+==========+===============================+=======================+=====================+
+| S1  | At 833 ps the bitmap read to    | high     | The shared window is budgeted | The trial at 833 ps   | closed: with the    |
+|     | smp_ready has 166 ps after the  |          | gate by gate; the bit select  | with the tree         | tree, smp_ready     |
+|     | derated SRAM clock to output,   |          | is decoded before the edge;   | (place_03) and each   | -38.2 ps in the     |
+|     | release 1.2 used about 176, and |          | repair keeps hold delay off   | attempt after it      | trial, +2.5 ps      |
+|     | the tags to the bitmap gate     |          | the tag pins; the SRAM enable | (place_04 to          | after four attempts |
+|     | enables share one window of     |          | is held high behind its gate; | place_07), then       | (place_07); routed  |
+|     | 533 ps with it, of which        |          | TRP1's bitmap faces its read  | sign-off's setup at   | +16.4 ps and the    |
+|     | release 1.1 used about 584      |          | end to smp_ready; the path is | SS in both grades     | gate enables +49.5  |
+|     |                                 |          | budgeted tighter before the   |                       | ps at SS at 833 ps, |
+|     |                                 |          | tree; the bitmap joins are    |                       | +72.4 and +105.5 ps |
+|     |                                 |          | trimmed to their lead         |                       | at 889 ps           |
+|     |                                 |          |                               |                       | (signoff_13)        |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| S2  | The stage-balance figure starts | medium   | Skew is not used for the      | Own stage-balance     | closed: 687.0 to    |
+|     | at the launching clock pin, so  |          | window. Each stage's worst    | check at 833 and 889  | 777.0 ps, 82.5 to   |
+|     | a later capture clock clears    |          | flop-to-flop path lies        | ps on the final       | 93.3% of 833 ps and |
+|     | setup but leaves the slowest    |          | between 623 and 808 ps        | layout                | 77.3 to 87.4% of    |
+|     | stage at 99.3% of 833 ps        |          |                               |                       | 889 ps, no skew     |
+|     |                                 |          |                               |                       | used (signoff_13)   |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| S3  | A rebuilt tree moves the mean   | medium   | The new mean is measured and  | Sign-off's mean at SS | closed: sign-off's  |
+|     | register arrival that the port  |          | held within 5 ps of 178.8 ps, | in both grades, and   | mean 178.3 ps at    |
+|     | budgets count from; 9.8 ps      |          | or the integration notes give | the two-instance top  | SS, 0.5 ps before   |
+|     | later fails a path met at zero  |          | the change that the top must  | read-back             | release 1.2's; the  |
+|     | margin in the top               |          | make                          |                       | top needs no change |
+|     |                                 |          |                               |                       | (signoff_13)        |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| S4  | Sign-off's equivalence leaves   | medium   | The lockstep against release  | Lockstep on the RTL   | closed: 0           |
+|     | 393 compare points to random    |          | 1.2's RTL adds directed       | (two seeds) and on    | differences in both |
+|     | cycles; an error in one operand |          | vectors at full scale, at     | the final netlist,    | seeds and on the    |
+|     | pair of a product shows in      |          | each saturation edge and at   | and its failure on a  | final netlist; 46   |
+|     | 20,000 cycles with a chance of  |          | every select position, and    | bad RTL change and a  | on a lane-sum bound |
+|     | about 7%                        |          | runs on the final netlist     | bad netlist           | one too high and    |
+|     |                                 |          |                               |                       | 2,970 on one        |
+|     |                                 |          |                               |                       | swapped gate        |
+|     |                                 |          |                               |                       | (lockstep_01,       |
+|     |                                 |          |                               |                       | signoff_13)         |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
+| S5  | The integration notes gave      | low      | Every document names the mean | Own clock check in    | closed: the release |
+|     | sign-off's mean, the own clock  |          | behind each figure: sign-off's| the release record,   | record gives the    |
+|     | check its own late-arrival      |          | or the own check's late       | with both means       | own check's late-   |
+|     | mean, so the bitmap leads and   |          | arrival                       |                       | arrival mean 193.4  |
+|     | the skew read differently       |          |                               |                       | ps beside sign-     |
+|     |                                 |          |                               |                       | off's 178.3 ps      |
+|     |                                 |          |                               |                       | (signoff_14)        |
++-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+

@@ -19,15 +19,16 @@ check measures it. The sustained workload slot measures a throughput of
 0.9161 layer symbols per cycle, where the specification asks for at least 0.9.
 Both figures come from run signoff_08_power (runs/).
 
-These notes describe release 1.1, which gates the SRAM clocks and holds the
-last bitmap word of each TRP (Abancay-SDM specification, section 16). Its port
-behaviour, latency and throughput are those of release 1.0. Figures come from
-the runs named with them, on the layout of commit 30498e7 (run
-signoff_08_power and the release run signoff_09_release). The SRAM views are
-typical only, so every timing and power figure that rests on the SRAMs is an
-estimate. Release 1.2 adds the CSI-RS exempt fields as a functional ECO on the
-layout of release 1.1, and section 10 gives what the top takes for it and what
-stays as in release 1.1.
+Sections 2 to 9 describe the block as release 1.1 built it, which gates the
+SRAM clocks and holds the last bitmap word of each TRP (Abancay-SDM
+specification, section 16), with figures from the runs named with them on the
+layout of commit 30498e7 (signoff_08_power, signoff_09_release). Release 1.2
+adds the CSI-RS exempt fields as a functional ECO on that layout (section 10).
+Release 2.0 is one new layout, closed at 833 ps and sold in two grades,
+1.125 GHz and 1.2 GHz (section 11). Its pins, registers, latency and
+throughput are release 1.2's, and section 11 gives every figure of sections 2
+to 9 that it changes. The SRAM views are typical only, so every timing and
+power figure that rests on the SRAMs is an estimate.
 
 -------------
 2 Views
@@ -344,3 +345,133 @@ slack at SS is +31.9 ps and hold at FF +10.2 ps, and the clock tree reaches
 every flop and SRAM clock pin in 158.2 to 204.7 ps with 46.5 ps of skew,
 as in release 1.1.
 
+
+--------------------------------------------
+11 Release 2.0: 1.125 GHz and 1.2 GHz grades
+--------------------------------------------
+
+Release 2.0 is one new layout of the block, closed at 833 ps, and is signed
+off in two grades from the same DEF, GDS and netlist: 1.125 GHz (889 ps,
+``signoff/sdm.toml``) and 1.2 GHz (833 ps, ``signoff/sdm_1200.toml``). The top
+takes it as a drop-in replacement for release 1.2. The size, the pins and pin
+shapes, the registers, the latency of 10 cycles and the throughput of 0.9161
+layer symbols per cycle are unchanged, and only the clock differs between the
+two products. Figures below come from the record run signoff_13_record,
+repeated by the release run signoff_14_release.
+
+11.1 What the top changes
+=========================
+
+The top takes the views below in place of release 1.2's.
+
++---------------------+---------------------------------------+-----------------------------------------+
+| View                | File                                  | Change against release 1.2              |
++=====================+=======================================+=========================================+
+| Timing models       | ``views/sdm_ss.lib``, ``sdm_tt.lib``, | New arcs of the same ports, one set for |
+|                     | ``sdm_ff.lib``                        | both grades                             |
++---------------------+---------------------------------------+-----------------------------------------+
+| Abstract            | ``views/sdm.lef``                     | Size, pins, pin shapes, M8 and M9 as in |
+|                     |                                       | release 1.2; M1 to M7 obstructed over   |
+|                     |                                       | the block with the pins cut out, each   |
+|                     |                                       | obstruction at its layer's minimum rule |
+|                     |                                       | width                                   |
++---------------------+---------------------------------------+-----------------------------------------+
+| Netlist, parasitics,| ``build/sdm/views/`` (``sdm.v``,      | The new layout                          |
+| GDS                 | ``sdm_*.spef``, ``sdm.gds``)          |                                         |
++---------------------+---------------------------------------+-----------------------------------------+
+| Constraints         | ``sdm_func.sdc``, ``sdm_shift.sdc``   | One set for each grade, the functional  |
+|                     | (889 ps); ``sdm_1200_func.sdc``,      | clk period and the crossing bounds      |
+|                     | ``sdm_1200_shift.sdc`` (833 ps)       | taken from it                           |
++---------------------+---------------------------------------+-----------------------------------------+
+| Scan chains         | eight chains of 581 flops             | 14 or 15 flops longer than in release   |
+|                     |                                       | 1.2 (567 and 566)                       |
++---------------------+---------------------------------------+-----------------------------------------+
+| Clock               | clk at 889 or 833 ps                  | The 1.2 GHz product runs clk at 833 ps; |
+|                     |                                       | cfg_clk and shift are unchanged         |
++---------------------+---------------------------------------+-----------------------------------------+
+
+Chain 7 holds 538 clk flops, the DLLx1 lockup latch and the 43 cfg_clk flops.
+The own shift simulation on the final netlist shifts 256 bits through every
+chain unchanged. The one-hot bit select of the bitmap read (Abancay-SDM
+specification, section 19) adds the 116 flops.
+
+Release 1.2's abstract cut each pin out of the obstruction at its layer's
+minimum spacing, and a router applies the wider spacing of a wide metal shape
+beside an obstruction reported at its full width. A two-instance top routed
+on release 1.2's abstract left 752 spacing markers at the pins. Release 2.0's
+abstract keeps the minimum-spacing cut-outs and gives every M1 to M7
+obstruction a DESIGNRULEWIDTH of its layer's minimum width, which both the
+router and OpenROAD honour: the same top routes with 0 markers (run
+views_03_abstract_top). The cut-outs need no more room, because every metal
+shape of the block within 0.072 um of its outline is of minimum width (the own
+abstract check). Two instances placed 20 um apart in a small top, with every
+signal pin wired to a top pin by the router on M2 to M7, route with 0 router
+and 0 OpenROAD markers, no top wire or via inside either outline and all 974
+pins connected (``make check-top-route``).
+
+11.2 Clock and port budgets
+===========================
+
+The port budgets count from the mean register arrival, to which the top
+clocks the neighbouring registers. Sign-off measures it at 178.3 ps at SS
+(137.9 ps at TT, 117.0 ps at FF), against 178.8 ps in release 1.2, so the top
+needs no change for it. The own clock check measures the late arrival at
+every flop, latch and SRAM clock pin at SS: 161.3 to 206.6 ps, skew 45.3 ps,
+mean 193.4 ps, with the bitmap clock pins 32.1 and 27.5 ps ahead of that mean.
+The timing models give these clock tree arcs, without derates.
+
++---------+---------------------------+---------------------------+----------------------------------+
+| Corner  | clk tree arcs, min to max | cfg_clk tree arcs         | Mean clk register arrival        |
+|         |                           |                           | (sign-off's measure)             |
++=========+===========================+===========================+==================================+
+| SS      | 131.7 to 185.7 ps         | 57.6 to 61.4 ps           | 178.3 ps                         |
++---------+---------------------------+---------------------------+----------------------------------+
+| TT      | 102.5 to 143.7 ps         | 44.9 to 47.9 ps           | 137.9 ps                         |
++---------+---------------------------+---------------------------+----------------------------------+
+| FF      | 86.9 to 122.8 ps          | 38.3 to 41.0 ps           | 117.0 ps                         |
++---------+---------------------------+---------------------------+----------------------------------+
+
+The absolute port budgets of section 4 hold in both grades. At 833 ps the
+block keeps +16.4 ps of setup slack on smp_ready at SS and +13.9 ps from
+smp_valid to the bitmap address, its thinnest paths in that grade. The
+two-instance top timed from the views, with the budgets counted from the
+midpoint of the model's clock tree arcs, reads these worst slacks
+(``make check-views``).
+
++---------+-----------------+-----------------+---------------+
+| Corner  | Setup at 889 ps | Setup at 833 ps | Hold          |
++=========+=================+=================+===============+
+| SS      | +63.8 ps        | +7.8 ps         | +38.1 ps      |
++---------+-----------------+-----------------+---------------+
+| TT      | +111.1 ps       | +55.1 ps        | +20.4 ps      |
++---------+-----------------+-----------------+---------------+
+| FF      | +132.9 ps       | +76.9 ps        | +13.5 ps      |
++---------+-----------------+-----------------+---------------+
+
+11.3 Figures of both grades
+===========================
+
+The table gives the block's own figures in each grade (signoff_13_record).
+
++------------------------------------+---------------------------+---------------------------+
+| Figure                             | 1.125 GHz (889 ps)        | 1.2 GHz (833 ps)          |
++====================================+===========================+===========================+
+| Setup at SS, TT, FF (func)         | +69.9, +111.9, +131.4 ps  | +13.9, +55.9, +75.4 ps    |
++------------------------------------+---------------------------+---------------------------+
+| Setup at SS (shift)                | +3,267 ps                 | +3,267 ps                 |
++------------------------------------+---------------------------+---------------------------+
+| Hold at SS, TT, FF                 | +30.0, +15.2, +8.6 ps     | +30.0, +15.2, +8.6 ps     |
++------------------------------------+---------------------------+---------------------------+
+| Power at TT on the workload        | 40.14 mW (at most 42)     | 42.75 mW (at most 44.8)   |
++------------------------------------+---------------------------+---------------------------+
+| Static IR drop, VDD and VSS        | 1.22%, 1.24%              | 1.30%, 1.32%              |
++------------------------------------+---------------------------+---------------------------+
+| Top's share of the 3% drop         | 1.78% VDD, 1.76% VSS      | 1.70% VDD, 1.68% VSS      |
++------------------------------------+---------------------------+---------------------------+
+
+The thinnest hold path at the ports is cfg_req into its capture flop at FF
+(+8.6 ps), then cfg_rst_n into its synchronizer (+16.5 ps) and smp_iq into
+the sample port register (+18.2 ps). The top should keep at least 6 ps of
+hold slack on every path into the block's inputs in its own timing, and more
+on cfg_req. The power figures include the specification's fixed SRAM power,
+which sign-off takes at 2.67 and 1.6 mW a macro at 1.2 GHz for IR.

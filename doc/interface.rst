@@ -15,7 +15,8 @@ sdm is listed below.
 +-------------------+-----------+-------+---------+------------------------------------------------+
 | Port              | Direction | Width | Clock   | Description                                    |
 +===================+===========+=======+=========+================================================+
-| clk               | in        | 1     |         | Core clock, 889 ps                             |
+| clk               | in        | 1     |         | Core clock, 889 ps (1.125 GHz grade) or 833 ps |
+|                   |           |       |         | (1.2 GHz grade)                                |
 +-------------------+-----------+-------+---------+------------------------------------------------+
 | rst_n             | in        | 1     |         | Reset of the clk domain, asynchronous, active  |
 |                   |           |       |         | low                                            |

@@ -73,6 +73,8 @@ The block has two clocks, which are asynchronous to each other.
 | Clock   | Period             | Domain                                                            |
 +=========+====================+===================================================================+
 | clk     | 889 ps (1.125 GHz) | Everything except the register port's acknowledge side            |
+|         | or 833 ps (1.2     |                                                                   |
+|         | GHz, section 19)   |                                                                   |
 +---------+--------------------+-------------------------------------------------------------------+
 | cfg_clk | 5 ns (200 MHz)     | Request register, acknowledge synchronizer, read-data capture     |
 |         |                    | register, reset coupling                                          |
@@ -106,7 +108,8 @@ The block has two modes.
 +-------+----------------------------------+----------------------------------+---------+
 | Mode  | clk                              | cfg_clk                          | scan_en |
 +=======+==================================+==================================+=========+
-| func  | 889 ps                           | 5 ns                             | 0       |
+| func  | 889 ps, or 833 ps in the 1.2 GHz | 5 ns                             | 0       |
+|       | grade                            |                                  |         |
 +-------+----------------------------------+----------------------------------+---------+
 | shift | 10 ns (100 MHz, from the tester) | 10 ns (100 MHz, from the tester) | 1       |
 +-------+----------------------------------+----------------------------------+---------+
@@ -653,12 +656,14 @@ never rotated. A macro in the north half is flipped about the x axis so that
 its clock and address pins point south toward the core's centre, and the
 left macro of a facing pair is mirrored about the y axis so that its pins face
 the channel. The bitmaps are mirrored the same way so that their pins face the
-core.
+core. TRP1's bitmap (BM1) is the one exception to the clock-end rule: from
+release 2.0 its read data end faces south toward the smp_ready pin, because
+its read decides smp_ready in the same cycle (section 19).
 
 +----------+----------------------+-------------------+-------------+------------------------------+
 | Macro    | Contents             | Position          | Orientation | Pins face                    |
 +==========+======================+===================+=============+==============================+
-| BM1      | Bitmap TRP1          | west edge, north  | R180        | east, clock end south        |
+| BM1      | Bitmap TRP1          | west edge, north  | MY          | east, read data end south    |
 +----------+----------------------+-------------------+-------------+------------------------------+
 | BM0      | Bitmap TRP0          | west edge, south  | MY          | east, clock end north        |
 +----------+----------------------+-------------------+-------------+------------------------------+
@@ -681,8 +686,10 @@ core.
 |          |                      |                   |             | end north                    |
 +----------+----------------------+-------------------+-------------+------------------------------+
 
-The pins are placed by side, 487 in all with the clocks and resets and without
-the supply pins.
+The pins lie by side as below, 487 in all with the clocks and resets and
+without the supply pins. From release 2.0 each keeps the shape and place that
+release 1.2's abstract gives it, and the floorplan stops if a pin would leave
+its side.
 
 +----------------+----------------------------------------------------------+------+---------------+
 | Edge           | Interfaces                                               | Pins | Average pitch |
@@ -739,12 +746,15 @@ The tree builder balances gated branches against free ones only coarsely, so
 the ten SRAM gates are taken off the clock net while the tree is built. Each
 gate is then joined to the tree net whose arrival, plus the gate's own delay,
 brings its macro's clock pin to the mean register arrival, and the bitmaps'
-pins 30 ps ahead of it. Insertion and skew are measured at every flop, latch
+pins 38 ps ahead of it (30 ps before release 2.0). Where no tree net near a
+bitmap gate gives that arrival, the gate takes an earlier net of the clk tree
+through one trim buffer. Insertion and skew are measured at every flop, latch
 and macro clock pin, so the gate delays are included.
 
 The bitmaps' lead keeps the bitmap read to smp_ready as it was in release 1.0
-(section 15). It may be at most 44.45 ps, the bound that sign-off sets on
-registers at ports (5% of the period). Sign-off holds only flops and latches
+(section 15). It may be at most 5% of the period, the bound that sign-off sets
+on registers at ports: 44.45 ps at 889 ps and 41.65 ps at 833 ps, which binds
+the one layout of release 2.0. The flow never joins a bitmap gate past it. Sign-off holds only flops and latches
 to that bound, so the project's clock-tree check holds the bitmap clock pins
 to it and fails beyond it. In release 1.0 the bitmap clock pins led the mean
 by 42.0 ps (TRP0) and 30.7 ps (TRP1) at SS, measured against the mean over all
@@ -764,7 +774,10 @@ view are estimates. LVT is the base Vt. SLVT is used on critical paths, up to
 32% of cells, for handset standby, and RVT where slack allows.
 
 Each arithmetic stage's worst flop-to-flop path lies between 70% and 97% of
-the period, that is between 622 ps and 862 ps.
+the period, that is between 622 ps and 862 ps at 889 ps. The budgets below
+are those of 889 ps; at 833 ps every one of them is 56 ps shorter, and the
+stage window of the one layout of release 2.0 is 623 to 808 ps (section
+19.2).
 
 The named paths have the budgets below, all in ps.
 
@@ -1145,3 +1158,193 @@ against release 1.1 are given below.
 +-----------------------------------+----------------------+----------------------+
 | Placed cells                      | 24,886               | 24,901               |
 +-----------------------------------+----------------------+----------------------+
+
+---------------------------------------
+19 Release 2.0: 1.2 GHz speed grade
+---------------------------------------
+
+Release 2.0 is one new layout of the block, closed at 833 ps and signed off
+in two grades: 1.125 GHz (889 ps) with every limit of release 1.2, and 1.2 GHz
+(833 ps) with the same limits at the shorter period. The modem's
+higher-bandwidth product runs the PDSCH chain at 1.2 GHz. The function, the
+registers, the latency of 10 cycles, the outline and every pin are those of
+release 1.2, so the top takes the block as a drop-in replacement, and only
+the clock differs between the two products. ECO 1 is rolled into the
+sources: the RTL, testbench and model are release 1.2's patched sources
+(runs rollin_01_eco1), and the RTL changes of this release are for timing
+only.
+
+19.1 Grades
+===========
+
+Each grade has its own sign-off configuration, which includes its own limits.
+Both sign off the same DEF, GDS and netlist, and one set of constraint files
+serves both, with the core clock period as a variable.
+
++-----------+-------------------------+---------------+------------------------------------+
+| Grade     | Configuration           | clk period    | Power at TT, workload slot         |
++===========+=========================+===============+====================================+
+| 1.125 GHz | ``signoff/sdm.toml``    | 889 ps        | at most 42 mW                      |
++-----------+-------------------------+---------------+------------------------------------+
+| 1.2 GHz   | ``signoff/sdm_1200.toml`` | 833 ps      | at most 44.8 mW (42 mW at the same |
+|           |                         |               | energy per cycle)                  |
++-----------+-------------------------+---------------+------------------------------------+
+
+Both grades keep the absolute port budgets of section 2, 27 ps of setup and
+8 ps of hold uncertainty, 5% OCV (10% on the SRAMs), cfg_clk at 200 MHz, scan
+shift at 100 MHz, insertion delay at most 350 ps with skew within 80 ps, SLVT
+at most 32% of cells, static IR drop at most 3% per rail and the frozen
+outline. The SRAM power that sign-off adds for IR scales with the clock, to
+2.67 mW for each 256x128 macro and 1.6 mW for each 256x64 macro at 1.2 GHz.
+The crossing bounds and the reset bounds of the constraints are one period of
+the clock that they name, so they follow the grade.
+
+19.2 Budgets at 833 ps
+======================
+
+Every path loses 56 ps against 889 ps. After the derated SRAM clock to
+output (240 ps), the bitmap read to smp_ready has
+
+::
+
+    833 - 400 output delay - 27 uncertainty - 240 = 166 ps, plus the bitmap lead
+
+The tags reach the bitmap gates' enables after 400 ps of input delay, and the
+gate's setup (about 39 ps) is taken at its clock pin, one gate delay ahead of
+the bitmap's. An earlier bitmap clock gives smp_ready time and takes the same
+time from the enable, so the two paths share one window:
+
+::
+
+    2 x 833 - 400 - 400 - 2 x 27 - 240 - 39 = 533 ps
+    for the select-to-smp_ready logic, the tag-to-enable logic and the gate
+
+Release 1.1's placed run used about 584 ps of it. The lead stays within 5% of
+the period (41.65 ps at 833 ps) of the mean register arrival at every corner,
+and is charged to both tag paths. The arithmetic stages must each lie between
+70% of 889 ps and 97% of 833 ps, 623 to 808 ps, so one layout meets the
+stage-balance target in both grades. The figure is the data path from the
+launching clock pin with the setup time, so skew cannot bring a stage into
+the window.
+
+19.3 Changes for timing
+=======================
+
+Synthesis, placement, the clock tree and repair all run at 833 ps. Release
+1.2's RTL, placed with the tree at 833 ps, missed smp_ready by 38.2 ps and
+kept 8.3 ps on the gate enables (run place_03). Each change below names the
+run whose path report asked for it.
+
++----------------------------------+-----------------------------------------------+-------------+
+| Change                           | Reason                                        | Runs        |
++==================================+===============================================+=============+
+| The read word's bit position is  | The late read bit passed a mux tree built     | place_03,   |
+| decoded into two 64-bit one-hot  | from the binary position, ten gates after the | place_04    |
+| registers at the capture edge,   | SRAM                                          |             |
+| and each read bit meets one      |                                               |             |
+| AND-OR tree                      |                                               |             |
++----------------------------------+-----------------------------------------------+-------------+
+| The bitmap gate enable is        | smp_valid entered the enable logic first,     | place_03    |
+| written as write or (smp_valid   | through three gates of fanout 11              |             |
+| and miss)                        |                                               |             |
++----------------------------------+-----------------------------------------------+-------------+
+| Timing repair holds the nets of  | A 48 ps hold buffer on smp_valid sat ahead of | place_03,   |
+| smp_valid and the row tags, so   | the compare branch, though only the SRAM      | route_03    |
+| hold delay goes behind the input | pins need it                                  |             |
+| buffers                          |                                               |             |
++----------------------------------+-----------------------------------------------+-------------+
+| Each SRAM's own enable is held   | Its 50 ps of hold needed delay on the net     | place_04    |
+| high; the clock gate alone       | that also drives the gate's enable            |             |
+| decides each access              |                                               |             |
++----------------------------------+-----------------------------------------------+-------------+
+| TRP1's bitmap is turned MY, read | Its read bit crossed 55 to 70 um to the       | place_05,   |
+| data end toward smp_ready        | smp_ready pin while the tag paths had 54 and  | place_06    |
+|                                  | 95 ps to spare                                |             |
++----------------------------------+-----------------------------------------------+-------------+
+| smp_ready is budgeted 60 ps      | With ideal clocks synthesis saw +6.3 ps and   | place_06,   |
+| tighter until the tree is built  | stopped at a tree that missed by 35 ps        | place_07    |
+| (flow constraints only)          | with the tree                                 |             |
++----------------------------------+-----------------------------------------------+-------------+
+| A bitmap gate whose best join    | The tree levels near the gates offered no net | place_06,   |
+| lands late takes an earlier clk  | at the arrival that the 38 ps lead asks for   | place_07    |
+| tree net through one trim buffer |                                               |             |
++----------------------------------+-----------------------------------------------+-------------+
+| Every signal pin is fixed at     | The pin placer had moved 456 of 489 pins      | signoff_12  |
+| release 1.2's shape and place    | once the floorplan changed                    |             |
++----------------------------------+-----------------------------------------------+-------------+
+| A row whose rail lies on a       | The top row between the bitmaps had no strap  | signoff_12  |
+| macro's halo edge is cut back    | via west of 24.8 um and dropped VSS by 4.1%   |             |
+| over the macro's width           |                                               |             |
++----------------------------------+-----------------------------------------------+-------------+
+
+No stage was added and no logic moved between stages. The arithmetic stages
+met the window after synthesis and repair at 833 ps without a change, so no
+register was cloned for them and no further SLVT was asked of them. The
+one-hot registers add 116 flops, which lengthen the scan chains to 581 flops
+each.
+
+19.4 Results
+============
+
+The table gives the figures of the final layout in each grade, from the
+sign-off runs named, against release 1.2 (signoff_11_release). Slacks are at
+SS for setup and at the worst corner for hold. Named-path slacks come from
+sign-off's own timing at SS in the func mode.
+
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Figure                                 | Release 1.2                   | 2.0 at 1.125 GHz              | 2.0 at 1.2 GHz        |
++========================================+===============================+===============================+=======================+
+| Setup at SS, func                      | +31.9 ps                      | +69.9 ps                      | +13.9 ps              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Setup at TT, FF, func                  | +91.3, +115.6 ps              | +111.9, +131.4 ps             | +55.9, +75.4 ps       |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Setup at SS, shift                     | +3,356 ps                     | +3,267 ps                     | +3,267 ps             |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Hold at SS, TT, FF                     | +28.2, +17.2, +10.2 ps        | +30.0, +15.2, +8.6 ps         | +30.0, +15.2, +8.6 ps |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Bitmap read to smp_ready               | +47.0 ps                      | +72.4 ps                      | +16.4 ps              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Tags to bitmap gate enables            | not reported                  | +105.5 ps                     | +49.5 ps              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Tags to bitmap address                 | not reported                  | +69.9 ps                      | +13.9 ps              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Weight-row broadcast (a1_*)            | not reported                  | +77.9 ps                      | +21.9 ps              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Arithmetic stages A1 to A4             | 826.7, 808.6, 824.4, 777.9 ps | 773.4, 777.0, 771.8, 687.0 ps | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Power at TT, workload                  | 39.714 mW                     | 40.14 mW                      | 42.75 mW              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| IR drop, VDD and VSS                   | 1.19%, 1.26%                  | 1.22%, 1.24%                  | 1.30%, 1.32%          |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Mean register arrival at SS (sign-off) | 178.8 ps                      | 178.3 ps                      | 178.3 ps              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Insertion, skew at SS (own check)      | 158.2 to 204.7 ps, 46.5 ps    | 161.3 to 206.6 ps, 45.3 ps    | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Bitmap lead (own check's mean)         | 33.6, 31.7 ps                 | 32.1, 27.5 ps                 | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| SLVT share                             | 13.1%                         | 16.0%                         | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Cells, synthesized and placed          | 21,144 and 24,901             | 22,000 and 26,222             | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Scan chains                            | 4 x 567, 4 x 566              | 8 x 581                       | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Mutants, coverage                      | 30/30, 19/20; 98.6%, 97.2%    | 29/30, 19/20; 98.6%, 97.2%    | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+
+19.5 Proof of function
+======================
+
+The locked testbench runs in both configurations, with mutants counted on it
+and coverage, at each grade's period. Sign-off's equivalence check compares
+the final netlist with the RTL, but it leaves some compare points (the
+detector's products and smp_ready among them) to random cycles, so it is a
+partial proof there. The own lockstep check therefore runs the RTL beside
+release 1.2's RTL, read from its commit at build time, at every port in every
+cycle. It plays 3,458 directed vectors first (full-scale operands, each
+saturation edge of the lane sum, the scale and the LLR clip at every
+modulation order, and all 64 bitmap select positions of both TRPs, held and
+read), then random traffic with random DMRS, CSI-RS (exempt fields set) and
+PTRS patterns written at the start, in mid-traffic and after both resets, in
+two seeds. It runs on the final netlist as well as on the RTL, and it fails
+on an RTL copy with the lane sum's upper bound one too high and on a netlist
+with one AND2 swapped for an OR2 (run lockstep_01_release12).
