@@ -453,9 +453,21 @@ signoff: final views
 	  name=$${grade%%:*}; \
 	  signoff run signoff/$$name.toml $(SIGNOFF_ARGS) --out build/signoff/$$name || status=1; \
 	done; \
+	$(MAKE) --no-print-directory power-tables || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory -j 3 check-views check-abstract check-top-route || status=1; \
 	exit $$status
+
+# The power tables of the specification, by macro and by cell class, summed
+# from each grade's last sign-off run and checked against its totals
+.PHONY: power-tables
+power-tables:
+	@mkdir -p $(REPORTS)
+	for grade in $(GRADES); do \
+	  name=$${grade%%:*}; \
+	  $(PYTHON) scripts/power_table.py --build build/signoff/$$name --limits signoff/$$name.limits.toml \
+	    --run "the last $$name sign-off run" > $(REPORTS)/power_$$name.rpt || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)/*

@@ -163,6 +163,7 @@ Other targets:
 | `make check-abstract` | the abstract's size, pins and shapes against release 1.2's, and its cover of M1 to M7 |
 | `make check-top-route` | two instances routed in a small top on the abstract, checked for markers, crossings and open pins |
 | `make commit-views` | copies the abstract and Liberty of a release into `views/` |
+| `make power-tables` | the power tables by macro and cell class, summed from each grade's last sign-off run (`scripts/power_table.py`) |
 | `make own-checks` | the project's own checks of the targets above, at both grades' periods where the period counts |
 | `make own-checks-bad` | every own check on an input that it must reject |
 | `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command in both grades, the own checks and the view read-back (`SIGNOFF_ARGS=--record` or `--release` passes on to both runs of the command) |
