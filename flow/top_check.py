@@ -11,25 +11,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from abstract_full import Abstract, AbstractError, clip
-from check_abstract import union_area
+from check_abstract import Report, listed, union_area
 from route_shapes import Layout, RouteError, Technology, transform
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SIGNAL_CUTS = ["V1", "V2", "V3", "V4", "V5", "V6"]
-
-
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def check(self, name, passed, detail):
-        self.failures += not passed
-        print(f"{'pass' if passed else 'FAIL':<5} {name:<22} {detail}")
-
-
-def listed(names, limit=3):
-    names = list(names)
-    return "; ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
 
 
 # ------------------------------------------------------------------------------
@@ -131,7 +117,7 @@ def check_crossings(layout, placed, report):
                     on_pins += 1
     report.check("outline crossings", not crossings,
                  f"no wire or via inside an outline but on a pin of its net ({on_pins} shapes on pins)" if not crossings else
-                 f"{len(crossings)} shapes: {listed(crossings)}")
+                 f"{len(crossings)} shapes: {listed(crossings, 3)}")
 
 
 # Shapes of a net joined where they touch on one layer; a via joins its own
@@ -179,8 +165,8 @@ def check_connections(layout, placed, abstract, report):
     report.check("pins connected", not open_pins and not missing,
                  f"{joined} of {len(expected)} instance pins joined to their top pin by metal"
                  if not open_pins and not missing else
-                 "; ".join(([f"{len(open_pins)} nets open: {listed(open_pins)}"] if open_pins else [])
-                           + ([f"{len(missing)} pins on no net: {listed(missing)}"] if missing else [])))
+                 "; ".join(([f"{len(open_pins)} nets open: {listed(open_pins, 3)}"] if open_pins else [])
+                           + ([f"{len(missing)} pins on no net: {listed(missing, 3)}"] if missing else [])))
 
 
 def main():
