@@ -1347,4 +1347,5 @@ read), then random traffic with random DMRS, CSI-RS (exempt fields set) and
 PTRS patterns written at the start, in mid-traffic and after both resets, in
 two seeds. It runs on the final netlist as well as on the RTL, and it fails
 on an RTL copy with the lane sum's upper bound one too high and on a netlist
-with one AND2 swapped for an OR2 (run lockstep_01_release12).
+with one gate in front of an LLR register swapped (runs lockstep_01_release12
+and signoff_14_release).

@@ -189,8 +189,8 @@ own-checks-bad: own-checks-bad-lockstep $(BAD)/miss_stuck/model_workload.sim $(C
 	awk '/^# bitmap edge/ && $$6 == "1" && $$10 == "00" && !done { $$10 = "10"; done = 1 } { print }' $(CHECKS_DIR)/model_basic.sim > $(BAD)/bitmap_reads.sim
 	$(call expect_failure,bitmap_reads,python3 scripts/check_bitmap_reads.py $(BAD)/bitmap_reads.sim --max-share 100,edges differ from the hold rule)
 	$(call expect_failure,bitmap_miss_stuck,python3 scripts/check_bitmap_reads.py $(BAD)/miss_stuck/model_workload.sim,edges differ from the hold rule)
-	end=$$(awk '/^SHIFT END/ { print $$3 }' $<); \
-	awk -v cycle=$$((end - 200)) '$$1 == "SHIFT" && $$2 == cycle { bit = substr($$4, 12, 1); $$4 = substr($$4, 1, 11) (1 - bit) } { print }' $< > $(BAD)/scan.log
+	end=$$(awk '/^SHIFT END/ { print $$3 }' $(CHECKS_DIR)/scan.log); \
+	awk -v cycle=$$((end - 200)) '$$1 == "SHIFT" && $$2 == cycle { bit = substr($$4, 12, 1); $$4 = substr($$4, 1, 11) (1 - bit) } { print }' $(CHECKS_DIR)/scan.log > $(BAD)/scan.log
 	$(call expect_failure,scan_log,python3 scripts/check_scan.py $(SCAN_NETLIST) --log $(BAD)/scan.log,chain 0: 1 of)
 	sed '0,/\.SI(scan_in\[3\])/s//.SI(1'"'"'b0)/' $(BUILD)/3_2_scan.v > $(BAD)/scan_cut.v
 	$(call expect_failure,scan_netlist,python3 scripts/check_scan.py $(BAD)/scan_cut.v --cycles $(BAD)/scan.args,chain 3 has no next)
@@ -217,7 +217,9 @@ own-checks-bad: own-checks-bad-lockstep $(BAD)/miss_stuck/model_workload.sim $(C
 # with the detector's upper sat16 bound of the real part one too high
 # (tests/cases/bad_lane_bound.patch), which the random traffic of both seeds
 # alone does not catch and the directed vectors do; and the final netlist with
-# one AND2 swapped for an OR2 (tests/cases/make_bad_netlist.py).
+# the first NOR2 in front of a demapper LLR register swapped for a NAND2
+# (tests/cases/make_bad_netlist.py). A gate picked from the middle of the
+# netlist order was seen to change no port under the stimulus.
 LOCKSTEP_GOOD = $(CHECKS_DIR)/lockstep_seed1.log
 LOCKSTEP_CHECK = python3 scripts/check_lockstep.py --vectors $(LOCKSTEP_VECTORS)
 
@@ -242,7 +244,8 @@ $(BAD)/lane_bound/random_seed%.log: $(BAD)/lane_bound/lockstep.f $(LOCKSTEP_VECT
 
 $(BAD)/gate/lockstep.f: $(CHECKS_DIR)/lockstep_netlist.sha256 $(CHECKS_DIR)/release12.list tests/cases/make_bad_netlist.py
 	@mkdir -p $(@D)
-	python3 tests/cases/make_bad_netlist.py $(LOCKSTEP_NETLIST) --out $(@D)/bad_gate.v > $(@D)/bad_gate.txt
+	python3 tests/cases/make_bad_netlist.py $(LOCKSTEP_NETLIST) --out $(@D)/bad_gate.v \
+	  --cell NOR2x1 --to NAND2x1 --drives 'u_demapper\.dm_llr' > $(@D)/bad_gate.txt
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(@D)/bad_gate.v > $(@D)/bad_gate_rvt.v
 	$(call lockstep_netlist_files,$(@D)/bad_gate_rvt.v) > $@
 
