@@ -306,7 +306,8 @@ fields 0 the block behaves in every functional cycle as release 1.1. Release
 1.1 software that wrote ones to bits 15 and 14 of CSI0 or CSI1 now exempts
 patterns, and must write 0 there.
 
-The top takes these views of release 1.2 in place of release 1.1's.
+The top takes these views of release 1.2 in place of release 1.1's. The
+files named are those of release 1.2's commit, 85f9f79, and its build.
 
 +---------------------+---------------------------------------+-----------------------------------------+
 | View                | File                                  | Change against release 1.1              |
