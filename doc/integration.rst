@@ -425,28 +425,30 @@ The timing models give these clock tree arcs, without derates.
 | Corner  | clk tree arcs, min to max | cfg_clk tree arcs         | Mean clk register arrival        |
 |         |                           |                           | (sign-off's measure)             |
 +=========+===========================+===========================+==================================+
-| SS      | 131.7 to 185.7 ps         | 57.6 to 61.4 ps           | 178.3 ps                         |
+| SS      | 137.8 to 186.4 ps         | 58.9 to 63.0 ps           | 178.3 ps                         |
 +---------+---------------------------+---------------------------+----------------------------------+
-| TT      | 102.5 to 143.7 ps         | 44.9 to 47.9 ps           | 137.9 ps                         |
+| TT      | 107.4 to 143.8 ps         | 45.3 to 48.8 ps           | 137.9 ps                         |
 +---------+---------------------------+---------------------------+----------------------------------+
-| FF      | 86.9 to 122.8 ps          | 38.3 to 41.0 ps           | 117.0 ps                         |
+| FF      | 91.3 to 121.7 ps          | 38.3 to 41.8 ps           | 117.0 ps                         |
 +---------+---------------------------+---------------------------+----------------------------------+
 
 The absolute port budgets of section 4 hold in both grades. At 833 ps the
 block keeps +16.4 ps of setup slack on smp_ready at SS and +13.9 ps from
 smp_valid to the bitmap address, its thinnest paths in that grade. The
 two-instance top timed from the views, with the budgets counted from the
-midpoint of the model's clock tree arcs, reads these worst slacks
-(``make check-views``).
+midpoint of the model's clock tree arcs (162.1 ps at SS), reads these worst
+slacks (``make check-views``). Counted from that midpoint in place of the mean,
+the outputs read up to 16 ps less setup slack than the block alone, so at
+833 ps the top should count the budgets from the mean register arrival.
 
 +---------+-----------------+-----------------+---------------+
 | Corner  | Setup at 889 ps | Setup at 833 ps | Hold          |
 +=========+=================+=================+===============+
-| SS      | +63.8 ps        | +7.8 ps         | +38.1 ps      |
+| SS      | +58.8 ps        | +2.8 ps         | +40.8 ps      |
 +---------+-----------------+-----------------+---------------+
-| TT      | +111.1 ps       | +55.1 ps        | +20.4 ps      |
+| TT      | +106.8 ps       | +50.8 ps        | +21.7 ps      |
 +---------+-----------------+-----------------+---------------+
-| FF      | +132.9 ps       | +76.9 ps        | +13.5 ps      |
+| FF      | +129.8 ps       | +73.8 ps        | +14.3 ps      |
 +---------+-----------------+-----------------+---------------+
 
 11.3 Figures of both grades

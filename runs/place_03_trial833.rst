@@ -2,9 +2,9 @@
 .. place_03_trial833.rst  Release 1.2's RTL placed with the tree at 833 ps
 .. ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 place_03 Release 1.2's RTL at 833 ps, before change
-==================================================
+===================================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. place_04_onehot.rst  One-hot bit select and the tag nets held in repair
 .. ----------------------------------------------------------------------------
 
-=======================================================
+========================================================
 place_04 One-hot bit select, tag nets held during repair
-=======================================================
+========================================================
 
 1 Change
 ========

@@ -2,9 +2,9 @@
 .. place_06_bitmap_flip.rst  TRP1's bitmap turned to face smp_ready
 .. ----------------------------------------------------------------------------
 
-=====================================================
+========================================================
 place_06 TRP1's bitmap turned, read end toward smp_ready
-=====================================================
+========================================================
 
 1 Change
 ========

@@ -2,9 +2,9 @@
 .. place_07_budget_trim.rst  Tighter budget before the tree, trimmed joins
 .. ----------------------------------------------------------------------------
 
-===============================================================
+==================================================================
 place_07 smp_ready budgeted tighter before the tree, joins trimmed
-===============================================================
+==================================================================
 
 1 Change
 ========

@@ -2,9 +2,9 @@
 .. rebuild_02_release12.rst  Release 1.2 rebuilt from a clean clone
 .. ----------------------------------------------------------------------------
 
-==========================================
+=========================================
 rebuild_02 Release 1.2 from a clean clone
-==========================================
+=========================================
 
 1 Run
 =====

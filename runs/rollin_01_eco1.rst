@@ -2,9 +2,9 @@
 .. rollin_01_eco1.rst  ECO 1 rolled into the sources of release 2.0
 .. ----------------------------------------------------------------------------
 
-=====================================
+=======================================
 rollin_01 ECO 1 rolled into the sources
-=====================================
+=======================================
 
 1 Run
 =====

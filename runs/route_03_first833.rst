@@ -2,9 +2,9 @@
 .. route_03_first833.rst  First route of release 2.0 at 833 ps
 .. ----------------------------------------------------------------------------
 
-=================================
+==============================
 route_03 First route at 833 ps
-=================================
+==============================
 
 1 Run
 =====

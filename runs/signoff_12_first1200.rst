@@ -2,9 +2,9 @@
 .. signoff_12_first1200.rst  First sign-off runs of the 1.2 GHz grade
 .. ----------------------------------------------------------------------------
 
-=============================================
+==============================================
 signoff_12 First sign-off of the 1.2 GHz grade
-=============================================
+==============================================
 
 1 Runs
 ======

@@ -2,9 +2,9 @@
 .. signoff_13_record.rst  Both grades signed off and recorded
 .. ----------------------------------------------------------------------------
 
-==========================================
+===========================================
 signoff_13 Both grades signed off, recorded
-==========================================
+===========================================
 
 1 Run
 =====
@@ -95,8 +95,8 @@ The own checks, at the period of each grade where the period counts:
 | Routed two-instance top           | 0 router and 0 OpenROAD markers; no crossing; 974 of 974     |
 |                                   | pins connected                                               |
 +-----------------------------------+--------------------------------------------------------------+
-| Views read-back                   | every arc within 0.6 ps of the block; top at SS +63.8 ps     |
-|                                   | (889) and +7.8 ps (833), hold +13.5 ps at FF                 |
+| Views read-back                   | every arc within 0.6 ps of the block; top at SS +58.8 ps     |
+|                                   | (889) and +2.8 ps (833), hold +14.3 ps at FF                 |
 +-----------------------------------+--------------------------------------------------------------+
 
 Two mutants survive on the locked testbench, both changes that no port can
