@@ -24,8 +24,8 @@ corners, and each SRAM's clock gate beside its clock pin.
 ## Status
 
 Release 2.0 is signed off in both grades. The release run is
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout
-(runs/signoff_14_release.rst). It builds the one layout and gives **SIGNOFF
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of 2f3dae9
+(runs/signoff_14_release.rst, 30 min 30 s). It builds the one layout and gives **SIGNOFF
 PASS** with the release bars in both configurations (`signoff/sdm.toml` at
 1.125 GHz and `signoff/sdm_1200.toml` at 1.2 GHz), in both modes (`func`,
 `shift`) at SS, TT and FF, and the project's own checks of both grades, the
@@ -91,7 +91,7 @@ with a ceiling of 50,000. Nothing was added to reach any size.
 
 ## Release 2.0
 
-Release 2.0 is the commit named in runs/signoff_14_release.rst. The changes
+Release 2.0 is commit 2f3dae9 (runs/signoff_14_release.rst). The changes
 against release 1.2 are given in the specification, section 19, each with the
 run whose path report asked for it:
 
