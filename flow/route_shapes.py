@@ -161,12 +161,9 @@ class Layout:
             shapes = []
             if place:
                 x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
-                a, b, c, d = ORIENT[orient]
                 for layer, *corners in re.findall(r"\+ LAYER (\S+)(?: MASK \d+)?(?: SPACING \d+| DESIGNRULEWIDTH \d+)? "
                                                   r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
-                    x1, y1, x2, y2 = map(int, corners)
-                    points = [(x + a * px + c * py, y + b * px + d * py) for px, py in ((x1, y1), (x2, y2))]
-                    shapes.append((layer, box(points[0][0], points[0][1], points[1][0], points[1][1])))
+                    shapes.append((layer, transform(tuple(map(int, corners)), x, y, orient)))
             pins[name] = shapes
         if len(pins) != count:
             raise RouteError(f"{self.path}: PINS says {count}, {len(pins)} read")
