@@ -289,7 +289,8 @@ own shift simulation on the final netlist shifts 256 bits through every chain
 unchanged (own scan check on the layout of signoff_08_power).
 
 scan_en is the shift enable of every scan flop and the test enable of every
-clock gate, the SRAMs' gates included, so every SRAM is clocked in shift. In functional mode it must be held at 0, and the functional
+clock gate, the SRAMs' gates included, so every SRAM is clocked in shift. In
+functional mode it must be held at 0, and the functional
 constraints and timing models assume so. In shift mode it is 1, and the tester
 drives clk and cfg_clk together at 10 ns.
 
@@ -586,7 +587,7 @@ figure to which the top clocks the registers next to the block's ports:
 +---------+-----------------------------------+----------------------------------+
 
 The own clock check measures the late arrival at every flop, latch and SRAM
-clock pin at SS, whose mean lies 13.1 ps (199.7 ps) ps after sign-off's; it is not
+clock pin at SS. Its mean, 199.7 ps, lies 13.1 ps after sign-off's; it is not
 a figure to balance to. The two-instance top of ``make check-views`` clocks
 its neighbouring registers at sign-off's arrival for each corner and reads:
 
@@ -606,9 +607,9 @@ whose registers next to smp_ready are clocked later than 186.6 ps at SS eats
 into that margin one for one.
 
 The static drop adds across the levels, so the 3% of the requirements is
-shared: the block keeps at most 1.5% on each rail (1.01% and 1.05% at 1.125 GHz and
-1.08% and 1.12% at 1.2 GHz), and the top must keep its own drop to the block's M9
-supply pins within the other 1.5%.
+shared: the block keeps at most 1.5% on each rail (1.01% and 1.05% at
+1.125 GHz, 1.08% and 1.12% at 1.2 GHz), and the top must keep its own drop
+to the block's M9 supply pins within the other 1.5%.
 
 12.5 Figures of both grades
 ===========================

@@ -21,8 +21,8 @@ cycle. The result is scaled, demapped to 6-bit max-log LLRs (QPSK to 256QAM)
 and packed per TRP into 64-bit codeword words. Two LLR streams carry the words
 to the LDPC front end.
 
-The block is one flat level named sdm, whose top module is sdm. It holds
-about 25,000 placed cells and ten SRAMs (section 12). A partition edge would cut the
+The block is one flat level named sdm, whose top module is sdm. It holds about
+25,000 placed cells and ten SRAMs (section 12). A partition edge would cut the
 weight-row broadcast from the weight banks into the lanes, so the block is not
 split.
 
@@ -757,14 +757,15 @@ and macro clock pin, so the gate delays are included.
 The bitmaps' lead keeps the bitmap read to smp_ready as it was in release 1.0
 (section 15). It may be at most 5% of the period, the bound that sign-off sets
 on registers at ports: 44.45 ps at 889 ps and 41.65 ps at 833 ps, which binds
-the one layout of release 2.0. The flow never joins a bitmap gate past it. Sign-off holds only flops and latches
-to that bound, so the project's clock-tree check holds the bitmap clock pins
-to it and fails beyond it. In release 1.0 the bitmap clock pins led the mean
-by 42.0 ps (TRP0) and 30.7 ps (TRP1) at SS, measured against the mean over all
-flop and macro clock pins (own check on the layout of signoff_07_release).
-In release 1.1 they lead the mean register arrival by 33.6 and 31.7 ps, and
-the tree reaches 158.2 to 204.7 ps at SS with 46.5 ps of skew over every
-flop, latch and SRAM clock pin (own check on the layout of signoff_08_power).
+the one layout of release 2.0. The flow never joins a bitmap gate past it.
+Sign-off holds only flops and latches to that bound, so the project's clock-tree
+check holds the bitmap clock pins to it and fails beyond it. In release 1.0 the
+bitmap clock pins led the mean by 42.0 ps (TRP0) and 30.7 ps (TRP1) at SS,
+measured against the mean over all flop and macro clock pins (own check on the
+layout of signoff_07_release). In release 1.1 they lead the mean register
+arrival by 33.6 and 31.7 ps, and the tree reaches 158.2 to 204.7 ps at SS with
+46.5 ps of skew over every flop, latch and SRAM clock pin (own check on the
+layout of signoff_08_power).
 
 --------------------------------
 15 Timing budgets and margins
@@ -1103,14 +1104,15 @@ The change needs the following logic.
 
 The estimate below was made from the netlist of release 1.1 and written here
 before the ECO's recorded runs (eco1_01_stage, signoff_10_eco). Trials of the
-planner had run before it, and their count was the same. Each new flop copies the data logic of bit 13 of its register,
-which is one AO32 cell with the register's write decode, the clk reset and the
-write data bit, and one inverter from the flop's QN output. That inverter also
-feeds the mask and the read-back. The shared CSI term of release 1.1 is one
-OA22 cell that ANDs the two inverted pattern hits. Each TRP gets an OA33 cell
-in its place, with the exempt bit of that TRP as the third input of each pair,
-and the OA22 becomes dead. The read mux of bits 14 and 15 gains one AO221 cell
-each, from the existing decodes of addresses 0x02 and 0x03.
+planner had run before it, and their count was the same. Each new flop copies
+the data logic of bit 13 of its register, which is one AO32 cell with the
+register's write decode, the clk reset and the write data bit, and one inverter
+from the flop's QN output. That inverter also feeds the mask and the read-back.
+The shared CSI term of release 1.1 is one OA22 cell that ANDs the two inverted
+pattern hits. Each TRP gets an OA33 cell in its place, with the exempt bit of
+that TRP as the third input of each pair, and the OA22 becomes dead. The read
+mux of bits 14 and 15 gains one AO221 cell each, from the existing decodes of
+addresses 0x02 and 0x03.
 
 +----------------------------+-------+---------------------------------------+
 | Cells                      | Count | Use                                   |

@@ -44,8 +44,8 @@ route_05_output_budgets,2026-12-21,70f5d60-dirty,5_2_route,10.4,0.0,8.7,,,,,stag
 place_08_compact_trial,2026-12-21,a825d5a,5_1_grt,-2.0,-2.0,8.8,0,,,,release 2.0's RTL on the compact outline (21852 um2): smp_ready paths -32.4 ps at the tree and -2.0 ps at global route (register file 94 um from smp_ready); TRP1's bitmap 17.3 ps ahead of the mean; regions 60.6 to 61.5% dense; first-route overflow 4888 tracks and none at the end
 place_09_register_port,2026-12-21,faa9cc5,5_2_route,6.8,0.0,7.5,0,0,,,register port on the west end of the strip and bitmap joins within 130 um: TRP1's bitmap 30.7 ps ahead; routed +6.8 ps at SS in the stage report
 signoff_15_first_compact,2026-12-21,faa9cc5,6_final,9.3,0.0,6.4,0,0,,,first sign-off of the compact layout at 1.2 GHz: 28 checks pass; the IR goal fails (VDD 1.92% and VSS 1.81% under TRP0's bitmap) and the record holds release 2.0's outline; M6 at 5.4 um then gives 0.95% and 0.94%
-signoff_16_record,2026-12-21,6bbd7d1,6_final,8.3,0.0,8.2,1,0,21852,26316,make signoff --record: SIGNOFF PASS 29 at 1.125 GHz (setup +64.3 ps; 40.35 mW) and at 1.2 GHz (+8.3 ps; 42.97 mW); IR 0.89 and 0.95%; scan check; power tables and top route fixed in the checks and run again on the same layout; own-checks-bad 42 of 42; its global route had ended with 1 track of overflow, so the M6 straps were narrowed and the layout replaced (signoff_17)
-views_04_compact_top,2026-12-21,7d1c811,views,,,,,0,,,abstract and models of the compact layout; routed top 0 router and 0 OpenROAD markers with no via to M4 or M5 within 0.07 um of a block; top at sign-off's mean arrival: smp_ready +73.3 ps (889) and +17.3 ps (833) at SS
+signoff_16_record,2026-12-21,6bbd7d1,6_final,8.3,0.0,8.2,1,0,21852,26316,make signoff --record: SIGNOFF PASS 29 at 1.125 GHz (setup +64.3 ps; 40.35 mW) and at 1.2 GHz (+8.3 ps; 42.97 mW); IR 0.89 and 0.95%; scan check; power tables and top route fixed in the checks and run again on the same layout; own-checks-bad 42 of 42; its global route had ended with 1 track of overflow; the M6 straps were then narrowed and the layout replaced (signoff_17)
+views_04_compact_top,2026-12-21,7d1c811,views,,,,,0,,,abstract and models of the compact layout; routed top 0 router and 0 OpenROAD markers with no via to M4 or M5 within 0.07 um of a block; top at sign-off's mean arrival (smp_ready at SS): +73.3 ps (889) and +17.3 ps (833) on signoff_16's layout; +62.4 ps (889) and +6.4 ps (833) on signoff_17's final layout of release 3.0
 lockstep_02_release20,2026-12-21,e3dbd5a,rtl,,,,,,,,lockstep against release 2.0's RTL: 0 differences in two seeds and on the compact layout's netlist; bad lane bound 46 cycles and bad gate 3835 cycles
 signoff_17_record,2026-12-21,b1ab04c,6_final,7.1,0.0,9.8,0,0,21852,26460,make signoff --record on the layout with 0.16 um M6 straps (no final global-route overflow): SIGNOFF PASS 29 at 1.125 GHz (setup +63.1 ps; 40.42 mW) and at 1.2 GHz (+7.1 ps; 43.05 mW); IR 1.05 and 1.12%; stages 727.5 to 776.7 ps; own checks; views; abstract; pin table; routed top 0 and 0 markers; own-checks-bad 42 of 42
 rebuild_03_release20,2026-12-21,2f3dae9,6_final,,,,,,,,release 2.0 from a clean clone of 2f3dae9: make final views in 8 min 55 s; every committed view equal to the built one; final DEF and netlist equal to signoff_14's
