@@ -506,6 +506,61 @@ power-tables:
 	    --run "the last $$name sign-off run" > $(REPORTS)/power_$$name.rpt || exit 1; \
 	done
 
+# Further draws of sign-off's drc check on the final GDS. The check runs the
+# deck on a share of the die's windows of 10 um; --seed draws others. Each
+# draw has its own output folder and a pinned core count, DRC_DRAW_JOBS at a
+# time. The table compares every draw with the release run's draw (the last
+# sign-off run of the 1.125 GHz grade, which must exist) and counts the
+# windows covered together (scripts/drc_windows.py, scripts/drc_draws.py).
+# The GDS is not rebuilt here: make final or make signoff first.
+DRC_SEEDS       ?= $(shell seq 1 20)
+DRC_DRAW_JOBS   ?= 4
+DRC_DRAW_CORES  ?= 3
+DRC_WINDOW_UM    = 10
+DRC_DRAWS        = build/drc_draws
+DRC_RELEASE_RUN ?= build/signoff/sdm
+DRC_DRAW_DIRS    = $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/seed_$(seed))
+
+.PHONY: drc-draws drc-draws-table
+drc-draws:
+	@test -f $(BUILD)/6_final.gds || { echo "drc-draws: no $(BUILD)/6_final.gds: run make final first"; exit 1; }
+	@mkdir -p $(DRC_DRAWS)
+	status=0; \
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_DRAW_JOBS) -I{} sh -c \
+	  'signoff run signoff/sdm.toml --only drc --seed {} -j $(DRC_DRAW_CORES) --out $(DRC_DRAWS)/seed_{} \
+	     > $(DRC_DRAWS)/seed_{}.log 2>&1; rc=$$?; echo "seed {}: exit $$rc: $$(tail -1 $(DRC_DRAWS)/seed_{}.log)"; exit $$rc' \
+	  || status=1; \
+	$(MAKE) --no-print-directory drc-draws-table || status=1; \
+	$(MAKE) --no-print-directory drc-draws-bad || status=1; \
+	exit $$status
+
+drc-draws-table:
+	@test -f $(DRC_RELEASE_RUN)/report.json || { echo "drc-draws: no release run in $(DRC_RELEASE_RUN)"; exit 1; }
+	@mkdir -p $(REPORTS)
+	klayout -b -r scripts/drc_windows.py -rd runs="$(DRC_RELEASE_RUN) $(DRC_DRAW_DIRS)" \
+	  -rd die="$(wordlist 3,4,$(DIE_AREA))" -rd window=$(DRC_WINDOW_UM) -rd out=$(DRC_DRAWS)/windows.tsv
+	python3 scripts/drc_draws.py --release $(DRC_RELEASE_RUN) $(foreach seed,$(DRC_SEEDS),--draw $(seed)=$(DRC_DRAWS)/seed_$(seed)) \
+	  --windows $(DRC_DRAWS)/windows.tsv --die "$(wordlist 3,4,$(DIE_AREA))" --window $(DRC_WINDOW_UM) \
+	  | tee $(REPORTS)/drc_draws.rpt
+
+# The table fails on a draw with a judged marker, on a marker line that it
+# can't read, on a draw that misses a window and on a draw without its note on
+# the windows; the window reader fails on a folder without window files.
+DRC_DRAW_TABLE = python3 scripts/drc_draws.py --release $(DRC_RELEASE_RUN) --windows $(BAD)/drc_draws/windows.tsv \
+                 --die "$(wordlist 3,4,$(DIE_AREA))" --window $(DRC_WINDOW_UM) --draw 1=$(BAD)/drc_draws
+
+.PHONY: drc-draws-bad
+drc-draws-bad:
+	@test -f $(DRC_DRAWS)/windows.tsv || { echo "drc-draws-bad: no $(DRC_DRAWS)/windows.tsv: run make drc-draws-table"; exit 1; }
+	@mkdir -p $(BAD)/drc_draws
+	python3 tests/cases/make_bad_drc_draws.py $(DRC_RELEASE_RUN) $(DRC_DRAWS)/windows.tsv $(BAD)/drc_draws
+	$(call expect_failure,drc_judged_marker,$(DRC_DRAW_TABLE)/judged_marker,FAIL drc in seed 1)
+	$(call expect_failure,drc_marker_line,$(DRC_DRAW_TABLE)/marker_line,not a marker line)
+	$(call expect_failure,drc_window_missing,$(DRC_DRAW_TABLE)/window_missing,49 window files)
+	$(call expect_failure,drc_window_note,$(DRC_DRAW_TABLE)/window_note,no note on the windows)
+	$(call expect_failure,drc_no_windows,klayout -b -r scripts/drc_windows.py -rd runs=$(BAD)/drc_draws/judged_marker \
+	  -rd die="$(wordlist 3,4,$(DIE_AREA))" -rd window=$(DRC_WINDOW_UM) -rd out=$(BAD)/drc_draws/none.tsv,no drc/window)
+
 clean:
 	rm -rf $(BUILD)/*
 
