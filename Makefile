@@ -541,7 +541,7 @@ drc-draws-table:
 	  -rd die="$(wordlist 3,4,$(DIE_AREA))" -rd window=$(DRC_WINDOW_UM) -rd out=$(DRC_DRAWS)/windows.tsv
 	python3 scripts/drc_draws.py --release $(DRC_RELEASE_RUN) $(foreach seed,$(DRC_SEEDS),--draw $(seed)=$(DRC_DRAWS)/seed_$(seed)) \
 	  --windows $(DRC_DRAWS)/windows.tsv --die "$(wordlist 3,4,$(DIE_AREA))" --window $(DRC_WINDOW_UM) \
-	  | tee $(REPORTS)/drc_draws.rpt
+	  --def $(BUILD)/6_final.def $(foreach lef,$(MACRO_LEFS),--lef $(lef)) | tee $(REPORTS)/drc_draws.rpt
 
 # The table fails on a draw with a judged marker, on a marker line that it
 # can't read, on a draw that misses a window and on a draw without its note on

@@ -11,7 +11,8 @@
 # drc_windows.py the windows that each draw checked. It prints each draw's
 # verdict, judged markers and stock markers, the stock markers by rule against
 # the release run's draw, the windows covered together against the die's
-# count, and a map of the grid.
+# count, and a map of the grid. With --def and the SRAMs' LEFs it also says
+# how much of each window lies over an SRAM, whose layout is a black box.
 #
 # It exits 1 if a draw's drc check did not pass or has a judged marker, and 2
 # if anything can't be read: a missing folder, report or file, a missing drc
@@ -27,6 +28,15 @@ import re
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import Design, box_of, read_lef_sizes  # noqa: E402
+
+
+def shared_area(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width * height if width > 0 and height > 0 else 0.0
 
 WINDOWS_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 STOCK_NOTE = re.compile(r"(\d+) markers lie in (\d+) rules that stock blocks break too")
@@ -127,6 +137,8 @@ def main():
     parser.add_argument("--windows", required=True, help="table written by drc_windows.py")
     parser.add_argument("--die", required=True, help="die width and height in um, as for drc_windows.py")
     parser.add_argument("--window", required=True, type=float, help="window size in um, as for drc_windows.py")
+    parser.add_argument("--def", dest="def_file", help="final DEF, for the SRAMs' places")
+    parser.add_argument("--lef", action="append", default=[], help="an SRAM's LEF, for its size")
     args = parser.parse_args()
     die_w, die_h = (float(v) for v in args.die.split())
     nx, ny = math.ceil(die_w / args.window - 1e-9), math.ceil(die_h / args.window - 1e-9)
@@ -212,12 +224,39 @@ def main():
         for row in draw["rows"]:
             if int(row["column"]) >= 0:
                 counts[(int(row["column"]), int(row["row"]))] += 1
+    pitch_x, pitch_y = die_w / nx, die_h / ny
+    over_sram = {}
+    if args.def_file:
+        design = Design(args.def_file)
+        sizes = read_lef_sizes(args.lef)
+        boxes = [box_of(component, sizes) for component in design.components.values()
+                 if component["master"] in sizes and component["place"]]
+        if not boxes:
+            print(f"drc_draws: no SRAM of {', '.join(args.lef)} placed in {args.def_file}")
+            return 2
+        for column in range(nx):
+            for row_index in range(ny):
+                cell = (column * pitch_x, row_index * pitch_y, (column + 1) * pitch_x, (row_index + 1) * pitch_y)
+                over_sram[(column, row_index)] = sum(shared_area(cell, box) for box in boxes) / (pitch_x * pitch_y)
     print()
     print(f"Window map ({nx} columns by {ny} rows, north row first): how many draws checked each window;")
-    print("'.' a window that no placed draw shows")
+    print("'.' a window that no placed draw shows" + (", 'M' such a window at least half over an SRAM"
+                                                     if over_sram else ""))
     for row_index in reversed(range(ny)):
-        print("  " + " ".join(f"{counts[(column, row_index)]:>2}" if counts[(column, row_index)] else " ."
-                              for column in range(nx)))
+        marks = []
+        for column in range(nx):
+            count = counts[(column, row_index)]
+            mark = "M" if over_sram.get((column, row_index), 0) >= 0.5 else "."
+            marks.append(f"{count:>2}" if count else f"{mark:>2}")
+        print("  " + " ".join(marks))
+    if over_sram:
+        undrawn = [cell for cell in over_sram if not counts[cell]]
+        bins = Counter("wholly" if over_sram[cell] >= 0.999 else "at least half" if over_sram[cell] >= 0.5
+                       else "less than half" for cell in undrawn)
+        print(f"Grid windows that no placed draw shows: {len(undrawn)} of {nx * ny} (the windows not placed "
+              f"may be among them); over an SRAM: "
+              f"{bins['wholly']} wholly, {bins['at least half']} at least half, "
+              f"{bins['less than half']} less than half or not at all")
     print(f"Windows placed on the grid: {len(by_cell)}; not placed (their shapes fit no single cell, "
           f"mostly over an SRAM): {len(unplaced)} distinct, counted by content alone")
     if clash or doubled:
