@@ -538,7 +538,8 @@ drc-draws-table:
 	@test -f $(DRC_RELEASE_RUN)/report.json || { echo "drc-draws: no release run in $(DRC_RELEASE_RUN)"; exit 1; }
 	@mkdir -p $(REPORTS)
 	klayout -b -r scripts/drc_windows.py -rd runs="$(DRC_RELEASE_RUN) $(DRC_DRAW_DIRS)" \
-	  -rd die="$(wordlist 3,4,$(DIE_AREA))" -rd window=$(DRC_WINDOW_UM) -rd out=$(DRC_DRAWS)/windows.tsv
+	  -rd die="$(wordlist 3,4,$(DIE_AREA))" -rd window=$(DRC_WINDOW_UM) -rd tech=$(LAYER_TECH) \
+	  -rd out=$(DRC_DRAWS)/windows.tsv
 	python3 scripts/drc_draws.py --release $(DRC_RELEASE_RUN) $(foreach seed,$(DRC_SEEDS),--draw $(seed)=$(DRC_DRAWS)/seed_$(seed)) \
 	  --windows $(DRC_DRAWS)/windows.tsv --die "$(wordlist 3,4,$(DIE_AREA))" --window $(DRC_WINDOW_UM) \
 	  --def $(BUILD)/6_final.def $(foreach lef,$(MACRO_LEFS),--lef $(lef)) | tee $(REPORTS)/drc_draws.rpt
@@ -559,7 +560,7 @@ drc-draws-bad:
 	$(call expect_failure,drc_window_missing,$(DRC_DRAW_TABLE)/window_missing,49 window files)
 	$(call expect_failure,drc_window_note,$(DRC_DRAW_TABLE)/window_note,no note on the windows)
 	$(call expect_failure,drc_no_windows,klayout -b -r scripts/drc_windows.py -rd runs=$(BAD)/drc_draws/judged_marker \
-	  -rd die="$(wordlist 3,4,$(DIE_AREA))" -rd window=$(DRC_WINDOW_UM) -rd out=$(BAD)/drc_draws/none.tsv,no drc/window)
+	  -rd die="$(wordlist 3,4,$(DIE_AREA))" -rd window=$(DRC_WINDOW_UM) -rd tech=$(LAYER_TECH) -rd out=$(BAD)/drc_draws/none.tsv,no drc/window)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -4,7 +4,7 @@
 #
 # Run by KLayout in batch mode:
 #   klayout -b -r scripts/drc_windows.py -rd runs="DIR ..." -rd die="W H"
-#           -rd window=UM -rd out=FILE.tsv
+#           -rd window=UM -rd tech=KIT.lyt -rd out=FILE.tsv
 #
 # Each DIR is the output folder of one run of the sign-off command's drc
 # check. Its drc/ folder keeps one GDS for each window that the deck ran on:
@@ -15,12 +15,15 @@
 # count and bounding box of each layer, so that equal windows give equal
 # keys), and the window's column and row in the grid of windows over the die:
 # as many columns and rows as windows of UM um take to cover it, evenly spaced.
-# The column and row come from the middle 96% of the shapes' centres (2% cut
-# at each end, which drops the whole cells): the one grid cell, grown by
-# MARGIN_UM on each side, that holds that range. A window whose range no
-# grid cell or more than one holds (one mostly over an SRAM, whose layout is
-# a black box) gets column and row -1 and the number of cells that hold it;
-# drc_draws.py counts such windows by their key alone and says so. A run
+# The column and row come from the via shapes alone (the layers named V0,
+# V1 and so on in the layer map of the kit's KLayout technology), since an
+# SRAM's pins and the supply straps are kept whole and span more than a
+# window: from the middle 96% of the vias' centres (2% cut at each end, which
+# drops the vias of cells kept whole), the one grid cell, grown by MARGIN_UM
+# on each side, that holds that range. A window without vias, or whose range
+# no grid cell or more than one holds, gets column and row -1 and the number
+# of cells that hold it; drc_draws.py counts such windows by their key alone
+# and says so. A run
 # folder without window files, or a file that can't be read, stops the
 # script with an error.
 
@@ -42,7 +45,17 @@ def window_files(folder):
     return sorted(files, key=lambda f: int(re.search(r"window(\d+)\.gds$", f).group(1)))
 
 
-def read_window(path, die_w, die_h, nx, ny):
+def via_layers(tech):
+    """(layer, datatype) of each via layer in the technology's layer map."""
+    text = open(tech).read()
+    layers = {(int(layer), int(datatype))
+              for layer, datatype in re.findall(r"'V\d+ : (\d+)/(\d+)'", text)}
+    if not layers:
+        raise RuntimeError(f"{tech}: no via layer (V0, V1, ...) in its layer map")
+    return layers
+
+
+def read_window(path, die_w, die_h, nx, ny, vias):
     layout = pya.Layout()
     layout.read(path)
     tops = layout.top_cells()
@@ -54,27 +67,32 @@ def read_window(path, die_w, die_h, nx, ny):
     xs = []
     ys = []
     key = []
+    shapes = 0
     for index in sorted(layout.layer_indexes(), key=lambda i: (layout.get_info(i).layer, layout.get_info(i).datatype)):
         count = 0
         box = pya.Box()
+        info = layout.get_info(index)
+        is_via = (info.layer, info.datatype) in vias
         for shape in top.shapes(index).each():
             b = shape.bbox()
             if b == die:
                 continue
             count += 1
             box += b
-            xs.append(b.center().x)
-            ys.append(b.center().y)
+            if is_via:
+                xs.append(b.center().x)
+                ys.append(b.center().y)
         if count:
-            info = layout.get_info(index)
             key.append(f"{info.layer}/{info.datatype}:{count}:{box}")
-    shapes = len(xs)
+            shapes += count
     if shapes == 0:
         return shapes, "empty", -1, -1, 0
     digest = hashlib.sha256("\n".join(key).encode()).hexdigest()[:16]
+    if not xs:
+        return shapes, digest, -1, -1, 0
     xs.sort()
     ys.sort()
-    cut = int(shapes * CUT)
+    cut = int(len(xs) * CUT)
     low_x, high_x = xs[cut], xs[-1 - cut]
     low_y, high_y = ys[cut], ys[-1 - cut]
     pitch_x = die.width() / nx
@@ -91,6 +109,7 @@ def read_window(path, die_w, die_h, nx, ny):
 def main():
     runs = runs_arg.split()
     die_w, die_h = (float(v) for v in die_arg.split())
+    vias = via_layers(tech_arg)
     nx, ny = math.ceil(die_w / float(window_arg) - 1e-9), math.ceil(die_h / float(window_arg) - 1e-9)
     lines = ["run\tfile\tshapes\tkey\tcolumn\trow\tfits"]
     for folder in runs:
@@ -98,16 +117,16 @@ def main():
         if not files:
             raise RuntimeError(f"{folder}: no drc/window*.gds")
         for path in files:
-            shapes, digest, column, row, fits = read_window(path, die_w, die_h, nx, ny)
+            shapes, digest, column, row, fits = read_window(path, die_w, die_h, nx, ny, vias)
             lines.append(f"{folder}\t{os.path.basename(path)}\t{shapes}\t{digest}\t{column}\t{row}\t{fits}")
     with open(out_arg, "w") as out:
         out.write("\n".join(lines) + "\n")
 
 
 try:
-    runs_arg, die_arg, window_arg, out_arg = runs, die, window, out  # noqa: F821 (set by -rd)
+    runs_arg, die_arg, window_arg, tech_arg, out_arg = runs, die, window, tech, out  # noqa: F821 (set by -rd)
 except NameError as missing:
-    sys.stderr.write(f"drc_windows: {missing}: give -rd runs, die, window and out\n")
+    sys.stderr.write(f"drc_windows: {missing}: give -rd runs, die, window, tech and out\n")
     sys.exit(2)
 
 try:
