@@ -184,7 +184,7 @@ def main():
     expected = total * (1 - ((total - per_draw) / total) ** len(draws))
     print()
     print(f"Windows covered: {len(seen)} of {total} ({100 * len(seen) / total:.1f}%), counted by the content "
-          f"of each window file; drawn at random, {len(draws)} draws of {per_draw} would cover "
+          f"of each window file; {len(draws)} draws of {per_draw}, each uniform over the {total}, would cover "
           f"{expected:.1f} ({100 * expected / total:.1f}%) on average")
 
     rules = sorted(set().union(*(draw["markers"] for draw in draws)))
