@@ -641,3 +641,13 @@ are cfg_req into its capture flop (+12.0 ps at FF), then llr1_ready
 (+13.3 ps) and scan_in[3] (+13.5 ps). As for release 2.0, the top should keep
 at least 6 ps of hold slack on every path into the block's inputs in its own
 timing.
+
+The block's GDS passed sign-off's drc and lvs checks (signoff_19_release).
+The drc check runs the flow's KLayout deck on 50 of the die's 247 windows of
+10 um in each run; with 40 further draws, 197 windows were checked with no
+judged marker, and 50 windows over and beside the SRAMs were never checked
+(drc_01_draws). The 23,400 markers in 14 rules that stock blocks break too are
+not judged. The SRAMs are black boxes, taken as their LEF pins. The lvs check
+holds each cell's layout to its library's and traces metal and vias to every
+pin, supplies included; it extracts no device. The top's own DRC over the
+whole die, with the memories' real layouts, covers what these checks did not.

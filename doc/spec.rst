@@ -1697,6 +1697,27 @@ The 1.2 GHz grade keeps 7.1 ps on smp_ready at SS, its thinnest margin, and
 arrival moved 8.3 ps later at SS against release 2.0. The new top balances
 its registers to the new figure, since the outline and pins change anyway.
 
+Sign-off's drc check runs the flow's KLayout deck on 50 of the die's 247
+windows of 10 um in each run and judges every rule that stock blocks do not
+break. The release run on main at 7fba386 (signoff_19_release, the same final
+DEF and netlist as signoff_18_release) had 0 judged markers, and so had 40
+further draws with other seeds, which together checked 197 of the 247 windows
+(run drc_01_draws). The draws favour windows full of cells: the 50 windows
+never checked lie at least half over an SRAM (47) or in a channel or corner
+beside one (3). The 23,400 markers of the release run's draw lie in 14 rules
+that stock blocks break too, and are not judged. The SRAMs are black boxes in
+the GDS, taken as their LEF pins, so no check sees inside a memory. The kit
+has no LVS deck: sign-off's lvs check holds each cell's layout to its
+library's and traces the GDS's metal and vias to every pin, supplies
+included (0 opens in 28,837 nets, 0 shorts, all 489 ports labelled, every
+n-well at a tap), and extracts no device.
+
+The power figures count no glitch power, since the workload's activity comes
+from a simulation without cell delays, and the SRAMs' power is only what
+their Liberty states. The IR figures are static, with ideal supplies at each
+net's 14 pin shapes on M9. One set of RC rules serves the slow and the fast
+corner, and paths through the SRAMs use their typical-only timing views.
+
 20.8 Proof of function
 ======================
 

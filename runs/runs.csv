@@ -50,3 +50,5 @@ lockstep_02_release20,2026-12-21,e3dbd5a,rtl,,,,,,,,lockstep against release 2.0
 signoff_17_record,2026-12-21,b1ab04c,6_final,7.1,0.0,9.8,0,0,21852,26460,make signoff --record on the layout with 0.16 um M6 straps (no final global-route overflow): SIGNOFF PASS 29 at 1.125 GHz (setup +63.1 ps; 40.42 mW) and at 1.2 GHz (+7.1 ps; 43.05 mW); IR 1.05 and 1.12%; stages 727.5 to 776.7 ps; own checks; views; abstract; pin table; routed top 0 and 0 markers; own-checks-bad 42 of 42
 rebuild_03_release20,2026-12-21,2f3dae9,6_final,,,,,,,,release 2.0 from a clean clone of 2f3dae9: make final views in 8 min 55 s; every committed view equal to the built one; final DEF and netlist equal to signoff_14's
 signoff_18_release,2026-12-21,7bd6e6a,6_final,7.1,0.0,9.8,0,0,21852,26460,release 3.0: make signoff --release from a clean clone in 38 min 3 s: SIGNOFF PASS 30 at 1.125 GHz and 30 at 1.2 GHz with the release bars; record 20 of 20 each; own checks of both grades; views read-back; abstract; pin table; routed top pass; final DEF and netlist equal to signoff_17's
+signoff_19_release,2026-12-21,7fba386,6_final,7.1,0.0,9.8,0,0,21852,26460,release run from a clean clone of main at 7fba386 in 20 min 44 s: SIGNOFF PASS 30 at 1.125 GHz and 30 at 1.2 GHz with the release bars; record 20 of 20 each; own checks; views; abstract; pin table; routed top; final DEF and netlist equal to signoff_18's; every note of both configurations read (32 each; the same)
+drc_01_draws,2026-12-21,1c1028e,6_final,,,,,0,21852,26460,40 further draws of the drc check (--seed 1 to 40) on signoff_19's final GDS: 0 judged markers in all 41 draws with the release run's; stock markers 22000 to 24996 in the same 14 rules; 197 of the 247 windows checked together (79.8%); the 50 never drawn lie at least half over an SRAM but 3

@@ -27,7 +27,14 @@ beside its clock pin.
 
 Release 3.0 is signed off in both grades. The release run is
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 7bd6e6a
-(runs/signoff_18_release.rst, 38 min 3 s). It builds the one layout and gives
+(runs/signoff_18_release.rst, 38 min 3 s). The figures of this README come
+from 7bd6e6a's runs (signoff_17_record and signoff_18_release) unless a run
+says otherwise. Main at 7fba386, whose commit moved the checks' floorplan
+readers into one place, built the same final DEF and netlist and passed the
+same release run with the same figures (runs/signoff_19_release.rst,
+20 min 44 s); the DRC draws (runs/drc_01_draws.rst) read that build's GDS.
+The commits after 7fba386 change documents, run records and the DRC draws'
+scripts, and no input of the layout. It builds the one layout and gives
 **SIGNOFF PASS** with the release bars in both configurations
 (`signoff/sdm.toml` at 1.125 GHz and `signoff/sdm_1200.toml` at 1.2 GHz), in
 both modes (`func`, `shift`) at SS, TT and FF, and the project's own checks of
@@ -49,7 +56,9 @@ The table compares the specification's targets with the figures of release
 3.0 in each grade, from the record run signoff_17_record, which the release
 run repeated, unless another run is named. SRAM timing and power rest on the
 kit's typical-only SRAM views, so the figures that involve the SRAMs are
-estimates.
+estimates. One set of RC rules serves the slow and the fast corner. What
+each check of the sign-off command left out or estimated is listed under
+"What sign-off left out" below.
 
 | Target | Specification | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Run |
 |---|---|---|---|---|
@@ -60,8 +69,8 @@ estimates.
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +27.3 ps at SS, +9.8 ps at FF | same | signoff_17 |
 | Bitmap read to smp_ready (named path) | slack >= 0 | +63.1 ps | +7.1 ps | signoff_17 |
 | Tags to the bitmap gate enables (named path) | slack >= 0 | +83.5 ps | +27.5 ps | signoff_17 |
-| Power at TT on the workload slot | <= 42 mW; <= 44.8 mW | 40.42 mW | 43.05 mW | signoff_17 |
-| Static IR drop | <= 3% per rail; block's share <= 1.5% | 1.01% VDD, 1.05% VSS | 1.08% VDD, 1.12% VSS | signoff_17 |
+| Power at TT on the workload slot (activity without cell delays: no glitch power; SRAM power from their Liberty) | <= 42 mW; <= 44.8 mW | 40.42 mW | 43.05 mW | signoff_17 |
+| Static IR drop, ideal supplies at each net's 14 M9 pin shapes | <= 3% per rail; block's share <= 1.5% | 1.01% VDD, 1.05% VSS | 1.08% VDD, 1.12% VSS | signoff_17 |
 | Clock insertion delay, every flop, latch and SRAM clock pin | <= 350 ps at SS | 161.1 to 208.9 ps (own late-arrival measure) | same | own check (signoff_17) |
 | Clock skew over the same pins | <= 80 ps | 47.8 ps | same | own check (signoff_17) |
 | Mean register arrival, sign-off's measure | the top's one balance figure | 186.6 ps at SS, 145.1 at TT, 123.6 at FF | same | signoff_17 |
@@ -71,9 +80,10 @@ estimates.
 | Throughput, sustained slot | >= 0.9 layer symbols per cycle | 0.9161 | 0.9161 | bench workload (signoff_17) |
 | Fanout of datapath registers | <= 16 loads | 16 at most | same | own check; sign-off electrical |
 | Vt mix | SLVT <= 32% of cells | 14.2% | same | own check on the final DEF |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS clean | same | signoff_17 |
+| DRC, by the flow's KLayout deck in sign-off's drc check | no class of error beyond a stock block's | 0 judged markers. Each run checks 50 of the die's 247 windows of 10 um; the release run's draw and 40 further draws (`--seed`) checked 197 of the 247 together (79.8%), and 0 judged markers in each. The 50 windows never drawn lie over or beside the SRAMs (47 at least half over one). 23,400 markers in the release run's draw lie in 14 rules that stock blocks break too and are not judged. The SRAMs are black boxes (their LEF pins only) | same GDS | signoff_19, drc_01 |
+| LVS, sign-off's trace (the kit has no LVS deck) | no class of error beyond a stock block's | each cell's layout equal to its library's; the GDS's metal and vias traced to every pin, supplies too: 0 opens in 28,837 nets, 0 shorts, 489 ports labelled, every n-well at a tap. No device is extracted; the SRAMs are black boxes | same | signoff_19 |
 | Pins | release 2.0's names, directions, layers, shapes, sides and order; places by the floorplan's rule | equal; 487 signal pins at the plan's places | same | own abstract check (signoff_17) |
-| Cells | <= 50,000 placed | 26,460 placed | same | signoff_17 |
+| Cells | <= 50,000 placed | 26,460 placed; sign-off's size check counts 21,336 logic cells (buffers and ties aside) of the 50,000 planned | same | signoff_17 |
 | Scan | eight chains, full scan | eight chains of 581 flops; shift simulation passes | same | own scan check (signoff_17) |
 | Reset | no control output unknown after reset | none unknown | same | own four-state reset check |
 | Function against release 2.0 | every port in every cycle | 0 differences on the RTL (two seeds) and the final netlist | same | own lockstep check (lockstep_02) |
@@ -81,7 +91,11 @@ estimates.
 | Two-instance top at sign-off's mean arrival | slack >= 0, 0 markers | smp_ready +62.4 ps at SS (400 ps budget); 0 router and 0 OpenROAD markers | +6.4 ps on smp_ready at SS | views_04 |
 
 Mutants on the locked testbench: 29 of 30 and 19 of 20 in control logic;
-coverage 98.6% of lines and 97.2% of branches (signoff_17, both grades). The
+coverage 98.6% of lines (545 of 553) and 97.2% of branches (207 of 213)
+(signoff_17, both grades). The mutant draws set 6 and 103 mutants aside by
+rule, without proof, and drew others (each changes only an SRAM's idle pins,
+unused reads, the order of words, or scan mode); the coverage leaves out 3
+points in constant functions or in code that constants switch off. The
 two survivors change no port in any cycle and only cost power:
 `held_valid[1]` stuck at 0, and the bitmap row compare stuck at a miss. The
 own bitmap read check catches both (the second is one of `make
@@ -97,6 +111,33 @@ about 26,000 cells: the ten SRAMs hold the tables and rings, and the
 arithmetic of four lanes is smaller than the estimate assumed. The
 specification's size was corrected to about 25,000 placed cells at RTL freeze,
 with a ceiling of 50,000. Nothing was added to reach any size.
+
+## What sign-off left out
+
+Every `note:` line of both configurations' release run on main at 7fba386
+(signoff_19_release), read once; the two configurations print the same
+notes. Each says what a check left out or estimated, and applies to the
+figures of the table above that come from that check.
+
+| Check | What the check left out or estimated | Figures it qualifies |
+|---|---|---|
+| drc | the deck ran on 50 of the die's 247 windows of 10 um in each run; `--seed` draws others | DRC row; the further draws in runs/drc_01_draws.rst |
+| drc | 23,400 markers in 14 rules that stock blocks break too are not judged | DRC row |
+| drc, lvs | the SRAMs are black boxes with no layout, taken as their LEF pins | DRC and LVS row |
+| lvs | the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins and each cell's layout is held to its library's; no device is extracted | LVS row |
+| power | activity from a simulation without cell delays, so glitch power is left out; the SRAMs' power is only what their Liberty states, so power and IR drop are estimates | power and IR rows |
+| ir | static drop with ideal supplies, VDD and VSS each fed over its 14 pin shapes on M9 | IR row |
+| slack | paths that touch the SRAMs are estimates: their timing views are typical only | setup and hold rows, named paths |
+| corners | one set of RC rules serves the slow and the fast corner | setup and hold rows |
+| routing | nets with a non-default rule were held to the LEF's spacing, not to that rule's: the 10 clock nets near the roots of `clk` and `cfg_clk`, which the tree builder gave double spacing | DRC row |
+| rtl, equiv | netlists are compared with the RTL only with scan_en = 0, and the eight scan outputs are not compared; 390 of 15,128 compare points (detector products) rest on 20,000 random cycles, so it is not a full proof | function rows; open items |
+| mutants | 6 mutants of the whole design and 103 of the control logic were set aside by rule without proof and others drawn; survivors 24 (bitmap row compare stuck at a miss) and 90 (`held_valid[1]` stuck at 0) | mutants paragraph |
+| coverage | 3 points in constant functions, or in code that constants switch off, are not counted | coverage figures |
+| size | the design has 21,336 logic cells of the 50,000 planned | cells row |
+| structure | one listed latch (the lockup latch of scan chain 7) and four listed unread inputs (`cfg_wdata[31:28]`, reserved bits) | none; the sign-off configuration gives the reasons |
+| crossings | shift mode only shifts the scan chains and was not searched; an input that the SDC times against a clock is taken as synchronous; structure only, so Gray coding, pulse widths and the data's stability are left to the testbench | the configuration port's crossings (specification, section 3) |
+| constrained | `cfg_rst_n` and `rst_n` are timed by set_max_delay alone, with no port budget | reset inputs (integration notes) |
+| antenna, levels, faults, frozen | not applicable: the kit has no antenna rules; no macro is a hardened block of this project; no fault case is listed; nothing is frozen | none |
 
 ## Release 3.0
 
@@ -194,6 +235,7 @@ Other targets:
 | `make power-tables` | the power tables by macro and cell class, summed from each grade's last sign-off run (`scripts/power_table.py`) |
 | `make own-checks` | the project's own checks of the targets above, at both grades' periods where the period counts |
 | `make own-checks-bad` | every own check on an input that it must reject |
+| `make drc-draws` | 40 further draws of sign-off's drc check on the final GDS (`--seed 1` to `40`, four at a time on 3 cores each, about two hours), then `drc-draws-table`: each draw's verdict, judged and stock markers by rule against the release run's draw, and the windows covered together with their map (`scripts/drc_windows.py`, `scripts/drc_draws.py`); `drc-draws-bad` shows the table failing on bad draws |
 | `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command in both grades, the own checks and the view read-back (`SIGNOFF_ARGS=--record` or `--release` passes on to both runs of the command) |
 
 Each stage writes its database to `build/sdm/` and is redone when the content
@@ -242,3 +284,17 @@ not run:
   guides against the tracks left by the supply and the SRAMs, not the
   router's own map.
 - The lockstep's netlist run is zero-delay: it shows function, not timing.
+- DRC: each sign-off run checks 50 of the die's 247 windows. The release
+  run's draw and 40 further draws checked 197 windows together, with no
+  judged marker; the command's draws favour windows full of cells, and 50
+  windows were never checked: 47 lie at least half over an SRAM, and 3 in a
+  channel or a corner beside one (runs/drc_01_draws.rst). The deck was never
+  run on the whole die, and the SRAMs are black boxes, so the inside of a
+  memory is not checked. 23,400 markers in 14 rules that stock blocks break
+  too are not judged.
+- LVS extracts no device: the kit has no LVS deck, so sign-off holds each
+  cell's layout to its library's and traces metal and vias to every pin.
+- Power leaves glitches out: the workload's activity comes from a simulation
+  without cell delays. The SRAMs' power is only what their Liberty states.
+- The IR figures are static, with ideal supplies at each net's 14 M9 pin
+  shapes; the top's own drop is its share (integration notes, section 12.4).
