@@ -27,20 +27,22 @@ beside its clock pin.
 
 Release 3.0 is signed off in both grades. The release run is
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 7bd6e6a
-(runs/signoff_18_release.rst, 38 min 3 s). The figures of this README come
-from 7bd6e6a's runs (signoff_17_record and signoff_18_release) unless a run
-says otherwise. Main at 7fba386, whose commit moved the checks' floorplan
-readers into one place, built the same final DEF and netlist and passed the
-same release run with the same figures (runs/signoff_19_release.rst,
-20 min 44 s); the DRC draws (runs/drc_01_draws.rst) read that build's GDS.
-The commits after 7fba386 change documents, run records and the DRC draws'
-scripts, and no input of the layout. It builds the one layout and gives
+(runs/signoff_18_release.rst, 38 min 3 s). It builds the one layout and gives
 **SIGNOFF PASS** with the release bars in both configurations
 (`signoff/sdm.toml` at 1.125 GHz and `signoff/sdm_1200.toml` at 1.2 GHz), in
 both modes (`func`, `shift`) at SS, TT and FF, and the project's own checks of
 both grades, the read-back of the views, the abstract check, the pin table
 and the routed two-instance top pass. The block is flat: there is one level
 and no flat-timing step across a hierarchy.
+
+The figures of this README come from 7bd6e6a's runs (signoff_17_record and
+signoff_18_release) unless a run says otherwise. Main at 7fba386, whose
+commit moved the checks' floorplan readers into one place, built the same
+final DEF and netlist and passed the same release run with the same figures
+(runs/signoff_19_release.rst, 20 min 44 s); the DRC draws
+(runs/drc_01_draws.rst) read that build's GDS. The commits after 7fba386
+change documents, run records and the DRC draws' scripts, and no input of the
+layout.
 
 Release 3.0 is not a drop-in for release 2.0: the outline and every pin
 coordinate change, while pin names, directions, layers, shapes, sides and the
@@ -80,7 +82,7 @@ each check of the sign-off command left out or estimated is listed under
 | Throughput, sustained slot | >= 0.9 layer symbols per cycle | 0.9161 | 0.9161 | bench workload (signoff_17) |
 | Fanout of datapath registers | <= 16 loads | 16 at most | same | own check; sign-off electrical |
 | Vt mix | SLVT <= 32% of cells | 14.2% | same | own check on the final DEF |
-| DRC, by the flow's KLayout deck in sign-off's drc check | no class of error beyond a stock block's | 0 judged markers. Each run checks 50 of the die's 247 windows of 10 um; the release run's draw and 40 further draws (`--seed`) checked 197 of the 247 together (79.8%), and 0 judged markers in each. The 50 windows never drawn lie over or beside the SRAMs (47 at least half over one). 23,400 markers in the release run's draw lie in 14 rules that stock blocks break too and are not judged. The SRAMs are black boxes (their LEF pins only) | same GDS | signoff_19, drc_01 |
+| DRC, by the flow's KLayout deck in sign-off's drc check | no class of error beyond a stock block's | 0 judged markers in each of 41 draws. Each run checks 50 of the die's 247 windows of 10 um; the release run's draw and 40 further draws (`--seed`) checked 197 of the 247 together (79.8%). The 50 windows never drawn lie over or beside the SRAMs (47 at least half over one). 23,400 markers in the release run's draw lie in 14 rules that stock blocks break too and are not judged. The SRAMs are black boxes (their LEF pins only) | same GDS | signoff_19, drc_01 |
 | LVS, sign-off's trace (the kit has no LVS deck) | no class of error beyond a stock block's | each cell's layout equal to its library's; the GDS's metal and vias traced to every pin, supplies too: 0 opens in 28,837 nets, 0 shorts, 489 ports labelled, every n-well at a tap. No device is extracted; the SRAMs are black boxes | same | signoff_19 |
 | Pins | release 2.0's names, directions, layers, shapes, sides and order; places by the floorplan's rule | equal; 487 signal pins at the plan's places | same | own abstract check (signoff_17) |
 | Cells | <= 50,000 placed | 26,460 placed; sign-off's size check counts 21,336 logic cells (buffers and ties aside) of the 50,000 planned | same | signoff_17 |
