@@ -29,8 +29,11 @@ draws' scripts and change no input of the layout, ``make drc-draws`` ran
 52 min 28 s), each draw in its own folder ``build/drc_draws/seed_N``, four at
 a time on 3 cores each (12 of the 15). Each draw took 8 to 10 minutes. The
 release run's own draw (no --seed) is the first row. ``make
-drc-draws-table`` (commit 1c1028e) then read every draw's report and markers
-and the window files that each run keeps, and wrote the table below.
+drc-draws-table DRC_SEEDS="1 ... 40"`` (commit 7d40db0, 9 min 25 s) read the
+window files that each run keeps, and ``scripts/drc_draws.py`` at commit
+1c1028e, whose only change is the wording of the coverage line, read every
+draw's report and markers with that window table and wrote the table below
+(``build/sdm/reports/drc_draws.rpt``).
 
 Each run keeps one GDS for each window that the deck ran on. The window
 reader (``scripts/drc_windows.py``) keys each file by its content, so that a

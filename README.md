@@ -125,7 +125,7 @@ figures of the table above that come from that check.
 |---|---|---|
 | drc | the deck ran on 50 of the die's 247 windows of 10 um in each run; `--seed` draws others | DRC row; the further draws in runs/drc_01_draws.rst |
 | drc | 23,400 markers in 14 rules that stock blocks break too are not judged | DRC row |
-| drc, lvs | the SRAMs are black boxes with no layout, taken as their LEF pins | DRC and LVS row |
+| drc, lvs | the SRAMs are black boxes with no layout, taken as their LEF pins | DRC and LVS rows |
 | lvs | the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins and each cell's layout is held to its library's; no device is extracted | LVS row |
 | power | activity from a simulation without cell delays, so glitch power is left out; the SRAMs' power is only what their Liberty states, so power and IR drop are estimates | power and IR rows |
 | ir | static drop with ideal supplies, VDD and VSS each fed over its 14 pin shapes on M9 | IR row |
