@@ -174,3 +174,11 @@ a marker line that it can't read, on a draw that misses a window and on a
 draw without its note on the windows, and the window reader on a folder
 without window files (5 of 5 fail as they must, run at the end of both
 batches).
+
+6 CI
+====
+
+``.ci/run`` on a clean clone of 4591007 (the commit before this record's
+last two changes, which touch only the README and this record) with an empty
+HOME: 8 passed, 0 failed in 406 s (6 min 46 s), within the 20 minutes
+allowed. CI runs none of the draws.
