@@ -509,9 +509,10 @@ power-tables:
 # Further draws of sign-off's drc check on the final GDS. The check runs the
 # deck on a share of the die's windows of 10 um; --seed draws others. Each
 # draw has its own output folder and a pinned core count, DRC_DRAW_JOBS at a
-# time; the 40 draws take about two hours on 12 cores. The table compares every draw with the release run's draw (the last
-# sign-off run of the 1.125 GHz grade, which must exist) and counts the
-# windows covered together (scripts/drc_windows.py, scripts/drc_draws.py).
+# time; the 40 draws take about two hours on 12 cores. The table compares
+# every draw with the release run's draw (the last sign-off run of the
+# 1.125 GHz grade, which must exist) and counts the windows covered together
+# (scripts/drc_windows.py, scripts/drc_draws.py).
 # The GDS is not rebuilt here: make final or make signoff first.
 DRC_SEEDS       ?= $(shell seq 1 40)
 DRC_DRAW_JOBS   ?= 4

@@ -38,6 +38,7 @@ def shared_area(first, second):
     height = min(first[3], second[3]) - max(first[1], second[1])
     return width * height if width > 0 and height > 0 else 0.0
 
+
 WINDOWS_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 STOCK_NOTE = re.compile(r"(\d+) markers lie in (\d+) rules that stock blocks break too")
 BOX_NOTE = re.compile(r"black boxes with no layout, taken as their LEF pins: (.+)")
@@ -103,9 +104,7 @@ def read_draw(label, folder):
     return {
         "label": label,
         "folder": str(folder),
-        "verdict": report.get("verdict", "?"),
         "status": drc.get("status", "?"),
-        "items": [(item.get("name"), item.get("status")) for item in drc.get("items", [])],
         "judged": judged,
         "judged_rules": sorted(judged_rules),
         "stock": stock,
@@ -192,11 +191,11 @@ def main():
     print("Stock markers by rule (not judged); the release run's draw against the further draws")
     print(f"{'Rule':<24} {'Release':>8} {'Min':>7} {'Max':>7} {'Total':>8} {'Draws':>6}")
     for rule in rules:
-        counts = [draw["markers"].get(rule, 0) for draw in draws[1:]]
+        further = [draw["markers"].get(rule, 0) for draw in draws[1:]]
         judged = " judged" if any(rule in draw["judged_rules"] for draw in draws) else ""
-        if counts:
-            print(f"{rule:<24} {release['markers'].get(rule, 0):>8} {min(counts):>7} {max(counts):>7} "
-                  f"{sum(counts):>8} {sum(1 for c in counts if c):>6}{judged}")
+        if further:
+            print(f"{rule:<24} {release['markers'].get(rule, 0):>8} {min(further):>7} {max(further):>7} "
+                  f"{sum(further):>8} {sum(1 for c in further if c):>6}{judged}")
         else:
             print(f"{rule:<24} {release['markers'].get(rule, 0):>8}{judged}")
     new_rules = [rule for rule in rules if rule not in release["markers"]]
@@ -206,24 +205,20 @@ def main():
     placed = {}
     unplaced = set()
     clash = []
+    counts = Counter()
     for draw in draws:
         for row in draw["rows"]:
-            column, row_index = int(row["column"]), int(row["row"])
-            if column < 0:
+            cell = (int(row["column"]), int(row["row"]))
+            if cell[0] < 0:
                 unplaced.add(row["key"])
                 continue
-            if placed.get(row["key"], (column, row_index)) != (column, row_index):
+            if placed.setdefault(row["key"], cell) != cell:
                 clash.append(row["key"])
-            placed[row["key"]] = (column, row_index)
+            counts[cell] += 1
     by_cell = defaultdict(set)
     for key, cell in placed.items():
         by_cell[cell].add(key)
     doubled = {cell: keys for cell, keys in by_cell.items() if len(keys) > 1}
-    counts = Counter()
-    for draw in draws:
-        for row in draw["rows"]:
-            if int(row["column"]) >= 0:
-                counts[(int(row["column"]), int(row["row"]))] += 1
     pitch_x, pitch_y = die_w / nx, die_h / ny
     over_sram = {}
     if args.def_file:
