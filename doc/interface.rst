@@ -103,7 +103,8 @@ cycle after that.
 
 tbl_ready is low from the edge that accepts a load until the load has been
 written to its SRAM, so the block holds one load at a time. Loads are written
-in the order in which they were accepted.
+in the order in which they were accepted. A load to table 6 or 7 leaves
+tbl_ready high.
 
 The register port uses a four-phase handshake on cfg_clk, in four steps:
 
@@ -122,6 +123,9 @@ cfg_req rises until cfg_req has been seen low. They may settle as late as
 registered on cfg_clk before it crosses into clk. Each request is served once,
 except where a reset ends while it is still high (section 8). cfg_rdata is not
 defined while cfg_ack is low.
+
+cfg_clk may stop while no request is outstanding (cfg_req and cfg_ack low). A
+clk reset taken meanwhile completes its handshake once cfg_clk runs again.
 
 ---------------------------
 3 Sample and table data
@@ -207,7 +211,8 @@ A codeword that is still open when the first layer symbol of its TRP arrives
 with the other slot parity is closed. Its partial word is sent zero padded with
 llrN_last high, or, if its bits ended exactly on a word boundary, one all-zero
 word with llrN_last high is sent. STATUS.cw_closed_t is set, and the new symbol
-starts a new codeword on the next word.
+starts a new codeword on the next word. The closing word is written at the
+write edge of the symbol that closes the codeword.
 
 ------------------
 5 Registers
@@ -339,9 +344,10 @@ below.
 | elements that use the     | Every element captured after tbl_ready has risen again sees the new  |
 | same row                  | row                                                                  |
 +---------------------------+----------------------------------------------------------------------+
-| Bitmap load against       | Captures win. The load is written at an edge without a capture.      |
-| captures on the same      | After it has waited 8 cycles, smp_ready is low for one cycle and the |
-| bitmap                    | load is written then                                                 |
+| Bitmap load against       | Captures win. The load is written at an edge at which smp_valid is   |
+| captures on the same      | low or smp_ready is held low by a cause other than an overlapped     |
+| bitmap                    | element. After it has waited 8 cycles, smp_ready is low for one      |
+|                           | cycle and the load is written then                                   |
 +---------------------------+----------------------------------------------------------------------+
 | Weight load against       | Reads win. The load is written at an edge at which the bank is not   |
 | elements that read the    | read. After it has waited 8 cycles it forces a one-cycle input gap   |
@@ -365,17 +371,21 @@ wait for the gap between slots, so that no element meets them.
 
 Each TRP has a ring of 512 words and a four-word output queue. A completed word
 goes straight into the queue when the ring holds no older word and the queue
-has room, and otherwise waits in the ring. llrN_valid is high while the queue
-holds a word.
+has room, and otherwise waits in the ring. Queue room is counted before the
+edge, so a word taken at an edge makes no room for a word completed at the same
+edge, and that word waits in the ring. llrN_valid is high while the queue holds
+a word.
 
 smp_ready falls, one cycle after the cause, in these cases:
 
 - Either ring has fewer than 32 free words. A ring's words count as used from
-  the oldest word not yet moved to the queue up to the word being filled.
-  Input resumes once 32 words are free again.
-- Drain hold. A TRP's ring holds 4 or more completed words that have not
-  entered the queue (its backlog) while its llrN_ready is high. smp_ready stays
-  low until that backlog is 0.
+  the oldest word not yet moved to the queue up to and including the word that
+  the next layer symbol fills, even while it holds no bits. Input resumes once
+  32 words are free again.
+- Drain hold. A TRP's backlog is the completed words in its ring that have not
+  entered the queue. Drain hold starts when a TRP's backlog after a clk edge is
+  4 or more words and its llrN_ready is high in the cycle that follows.
+  smp_ready stays low until that backlog is 0.
 - A table load has waited 8 cycles. smp_ready is then low for one cycle.
 
 So a receiver that holds llrN_ready low can fill the ring up to the 32-word
@@ -396,8 +406,10 @@ a clk reset alone is given below.
 | Signal or     | During the clk      | After the clk reset                                        |
 | state         | reset               |                                                            |
 +===============+=====================+============================================================+
-| smp_ready,    | 0                   | rise once the reset has ended. An element or load offered  |
-| tbl_ready     |                     | in the first cycle that they are high is accepted normally |
+| smp_ready,    | 0                   | high from the edge at which the reset ends, the second clk |
+| tbl_ready     |                     | edge after rst_n rises, unless another cause holds them    |
+|               |                     | low. An element or load offered in the first cycle that    |
+|               |                     | they are high is accepted normally                         |
 +---------------+---------------------+------------------------------------------------------------+
 | llr0_valid,   | 0                   | Words that were queued, in the ring or in flight are       |
 | llr1_valid    |                     | discarded. An open codeword is dropped without a last      |
@@ -413,11 +425,11 @@ a clk reset alone is given below.
 +---------------+---------------------+------------------------------------------------------------+
 | SRAM contents | kept                | Weight and bitmap rows need no reload                      |
 +---------------+---------------------+------------------------------------------------------------+
-| cfg_ack       | driven low by the   | Stays low until a request is served afresh                 |
-|               | bridge within six   |                                                            |
-|               | cfg_clk edges of    |                                                            |
-|               | the clk reset       |                                                            |
-|               | taking effect, even |                                                            |
+| cfg_ack       | driven low by the   | An access served before the reset took effect can still be |
+|               | bridge within six   | acknowledged within those six edges, even after a short    |
+|               | cfg_clk edges of    | reset has ended. A write so acknowledged is undone by the  |
+|               | the clk reset       | reset. cfg_ack then stays low until a request is served    |
+|               | taking effect, even | afresh                                                     |
 |               | while cfg_req is    |                                                            |
 |               | high                |                                                            |
 +---------------+---------------------+------------------------------------------------------------+

@@ -390,9 +390,12 @@ Each memory port is shared by fixed priority, as below.
 +-------------+-----------------------+------------------------+-----------------------------------+
 | Memory      | First user            | Second user            | When the second user is served    |
 +=============+=======================+========================+===================================+
-| Bitmap      | read at a capture     | table load             | at an edge without a capture, or  |
-|             | whose row is not held |                        | at a forced one-cycle input gap   |
-|             |                       |                        | once the load has waited 8 cycles |
+| Bitmap      | read at a capture     | table load             | at an edge at which smp_valid is  |
+|             | whose row is not held |                        | low or smp_ready is held low by a |
+|             |                       |                        | cause other than an overlapped    |
+|             |                       |                        | element, or at a forced one-cycle |
+|             |                       |                        | input gap once the load has       |
+|             |                       |                        | waited 8 cycles                   |
 +-------------+-----------------------+------------------------+-----------------------------------+
 | Weight bank | read at edge 2 of an  | table load             | at an edge at which the bank is   |
 |             | element that needs    |                        | not read, or at a forced gap      |
@@ -479,20 +482,20 @@ captured at the last edge, taken from the read data or the held word (section
 10). The choice between the two is folded into the class logic, so the late
 read bit passes no more gates on its way to smp_ready than in release 1.0. The
 port takes no element in the cycle after an overlapped one, which stays two
-cycles in the issue register. The registered term ready_reg is low in the
-cycle after any of these holds:
+cycles in the issue register. The registered term ready_reg is low while the
+clk domain is in reset, and in the cycle after any of these holds:
 
-- the clk domain is in reset,
 - either ring has fewer than 32 free words,
 - a table load has waited 8 cycles and forces a one-cycle gap,
 - drain hold is in force.
 
-Drain hold starts when a TRP's ring holds 4 or more completed words that have
-not entered the output queue (its backlog) while its llrN_ready is high. It
-ends when that backlog is 0. Without it, one short stall at 256QAM leaves the
-stream near 0.8 of full rate, because every later word then passes through the
-ring. Twelve bank writes in sixteen bank cycles leave 0.5 reads per cycle
-against 0.75 words completed per cycle.
+A TRP's backlog is the completed words in its ring that have not entered the
+output queue. Drain hold starts when a TRP's backlog after a clk edge is 4 or
+more words and its llrN_ready is high in the cycle that follows. It ends when
+that backlog is 0. Without it, one short stall at 256QAM leaves the stream near
+0.8 of full rate, because every later word then passes through the ring. Twelve
+bank writes in sixteen bank cycles leave 0.5 reads per cycle against 0.75 words
+completed per cycle.
 
 The throughput figure is the number of layer symbols written divided by the
 cycles from the first capture to the last ring write, with smp_valid and both
