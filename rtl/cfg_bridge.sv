@@ -29,8 +29,12 @@ module cfg_bridge (
   // cfg_clk side: reset and request register
   // ---------------------------------------------------------------------------
 
-  logic cfg_rst;
-  logic req_q;
+  logic       cfg_rst;
+  logic       req_q;
+  logic [1:0] idle_count;
+  logic       link_clear;
+  logic       ack_sync;
+  logic       ack_edge;
 
   reset_sync u_cfg_reset_sync (
     .clk   (cfg_clk),
@@ -40,11 +44,25 @@ module cfg_bridge (
 
   // The request crosses one cfg_clk period after address and data were
   // launched, so they have settled before the clk side can serve.
+  //
+  // A reset can make the block serve a request again after the requester has
+  // seen its acknowledge and dropped it. A new request passes only once the
+  // request register has been low for four edges and the acknowledge
+  // synchronizer is clear. By then the clk side has dropped the old
+  // acknowledge level, within four clk cycles, and none of it is in flight.
+  assign link_clear = (idle_count == 2'd3) & ~ack_sync & ~ack_edge;
+
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      req_q <= 1'b0;
+      req_q      <= 1'b0;
+      idle_count <= 2'd3;
     end else begin
-      req_q <= cfg_req;
+      req_q <= cfg_req & (req_q | link_clear);
+      if (req_q) begin
+        idle_count <= 2'd0;
+      end else if (idle_count != 2'd3) begin
+        idle_count <= idle_count + 2'd1;
+      end
     end
   end
 
@@ -186,9 +204,8 @@ module cfg_bridge (
   // cfg_clk side: acknowledge and read data
   // ---------------------------------------------------------------------------
 
-  logic ack_sync;
-  logic ack_edge;
   logic ack_clear;
+  logic ack_shown;
   logic capture_load;
   logic capture_gclk;
 
@@ -225,6 +242,16 @@ module cfg_bridge (
     end
   end
 
-  assign cfg_ack = ack_edge & ~link_hold & ~cfg_rst;
+  // cfg_ack rises only while the request register is high, and then stays
+  // high until the acknowledge level falls.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      ack_shown <= 1'b0;
+    end else begin
+      ack_shown <= cfg_ack;
+    end
+  end
+
+  assign cfg_ack = ack_edge & (req_q | ack_shown) & ~link_hold & ~cfg_rst;
 
 endmodule
