@@ -30,6 +30,29 @@ $(CHECKS_DIR)/reset.log: tests/reset_probe.sv $(RTL_SOURCES) $(SIM_MODELS)
 	mv $@.part $@
 
 # ------------------------------------------------------------------------------
+# Register port across resets
+# ------------------------------------------------------------------------------
+
+# One run per grade, at its clk period in ps. A miss makes the simulator exit
+# nonzero, so the log is kept whatever the status, and its last line gives the
+# status for the check.
+CFG_PORT_THREADS = 4
+
+# sim_cfg_port(file list, period in ps, log)
+sim_cfg_port = status=0; \
+               $(SIM) sim --build-threads $(FLOW_THREADS) --threads $(CFG_PORT_THREADS) --seed 1 -f $(1) \
+                 --top cfg_port_tb +clk_ps=$(2) > $(3).part 2>&1 || status=$$?; \
+               echo "simulator exit status $$status" >> $(3).part; \
+               mv $(3).part $(3)
+
+$(CHECKS_DIR)/cfg_port.f: $(RTL_SOURCES) $(SIM_MODELS) tests/cfg_port_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_SOURCES) $(SIM_MODELS) tests/cfg_port_tb.sv > $@
+
+$(CHECKS_DIR)/cfg_port_%.log: $(CHECKS_DIR)/cfg_port.f
+	$(call sim_cfg_port,$<,$*,$@)
+
+# ------------------------------------------------------------------------------
 # Lockstep against release 2.0
 # ------------------------------------------------------------------------------
 
