@@ -125,12 +125,13 @@ ci-flow: check-floorplan
 # ------------------------------------------------------------------------------
 
 # Function checks of the sign-off command in both grades, the own RTL checks
-# (latency, reset to known outputs, the reference model, the lockstep against
-# release 2.0), the flow through global placement at 833 ps with its checks,
-# equivalence of that netlist with the RTL, and the early sign-off of the
-# placed constraints and taps in both grades. Every step runs; the target
-# fails if any failed, and the last line counts them.
-CI_STEPS = ci-function check-latency check-reset-x check-model check-lockstep ci-flow equiv ci-early
+# (latency, reset to known outputs, the register port across resets, the
+# reference model, the lockstep against release 2.0), the flow through global
+# placement at 833 ps with its checks, equivalence of that netlist with the
+# RTL, and the early sign-off of the placed constraints and taps in both
+# grades. Every step runs; the target fails if any failed, and the last line
+# counts them.
+CI_STEPS = ci-function check-latency check-reset-x check-cfg-port check-model check-lockstep ci-flow equiv ci-early
 
 ci:
 	@passed=0; failed=0; \

@@ -13,8 +13,8 @@ CHECK_LAYOUT  ?= $(lastword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)
 TREE_LAYOUT   ?= $(lastword $(wildcard $(foreach stage,$(TREE_STAGES),$(BUILD)/$(stage).def)))
 CHECK_CLOCKS   = $(if $(filter $(TREE_LAYOUT),$(CHECK_LAYOUT)),propagated,ideal)
 
-.PHONY: own-checks own-checks-bad check-latency check-reset-x check-model check-bitmap-reads check-lockstep \
-        check-lockstep-netlist own-checks-bad-lockstep lockstep-no-netlist \
+.PHONY: own-checks own-checks-bad check-latency check-reset-x check-cfg-port check-model check-bitmap-reads check-lockstep \
+        check-lockstep-netlist own-checks-bad-lockstep own-checks-bad-cfg-port lockstep-no-netlist \
         check-fanout check-stage-balance \
         check-clock-tree check-vt check-scan
 
@@ -22,7 +22,7 @@ CHECK_CLOCKS   = $(if $(filter $(TREE_LAYOUT),$(CHECK_LAYOUT)),propagated,ideal)
 # Checks by build stage
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS = check-latency check-reset-x check-model check-bitmap-reads check-lockstep \
+OWN_CHECKS = check-latency check-reset-x check-cfg-port check-model check-bitmap-reads check-lockstep \
              $(if $(wildcard $(BUILD)/1_synth.v),check-fanout check-vt) \
              $(if $(wildcard $(SCAN_NETLIST)),check-scan) \
              $(if $(wildcard $(LOCKSTEP_NETLIST)),check-lockstep-netlist) \
@@ -147,6 +147,14 @@ check-clock-tree-%:
 	CLK_PERIOD=$* CHECK_LAYOUT=$(TREE_LAYOUT) $(CHECK_RUN) scripts/check_clock_tree.tcl \
 	  2>&1 | $(CHECK_FILTER) | tee $(REPORTS)/own_clock_tree_$*.rpt
 
+# The register port with a cfg_clk reset and a clk reset across the
+# acknowledge of a write, then back-to-back reads, at each grade's clk period
+CFG_PORT_LOGS = $(foreach period,$(GRADE_PERIODS),$(CHECKS_DIR)/cfg_port_$(period).log)
+
+check-cfg-port: $(CFG_PORT_LOGS)
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_cfg_port.py $(CFG_PORT_LOGS) | tee $(REPORTS)/own_cfg_port.rpt
+
 # ------------------------------------------------------------------------------
 # Each check on an input that it must reject
 # ------------------------------------------------------------------------------
@@ -186,7 +194,7 @@ $(BAD)/miss_stuck/model_workload.sim: $(MODEL_CASE_DIR)/workload.stim tests/mode
 	  > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 
-own-checks-bad: own-checks-bad-lockstep $(BAD)/miss_stuck/model_workload.sim $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/model_basic.log
+own-checks-bad: own-checks-bad-lockstep own-checks-bad-cfg-port $(BAD)/miss_stuck/model_workload.sim $(CHECKS_DIR)/scan.log $(CHECKS_DIR)/model_basic.log
 	@mkdir -p $(BAD)
 	python3 tests/cases/make_bad_inputs.py $(BAD)
 	$(call expect_failure,latency,python3 scripts/check_latency.py $(BAD)/bad_latency.log,latency differs)
@@ -299,3 +307,31 @@ own-checks-bad-lockstep: $(LOCKSTEP_GOOD) $(BAD)/lockstep_no_exempt.log $(BAD)/l
 	@cat $(BAD)/gate/bad_gate.txt
 	$(call expect_failure,lockstep_netlist_gate,$(LOCKSTEP_CHECK) $(BAD)/gate/lockstep.log \
 	  --min-samples $(LOCKSTEP_NETLIST_SAMPLES),cycles differ from release 2.0)
+
+# ------------------------------------------------------------------------------
+# The register port check on inputs that it must reject
+# ------------------------------------------------------------------------------
+
+# Release 3.0's bridge, whose acknowledge can reach the next request after a
+# reset, read from version control at every run and used in place of
+# rtl/cfg_bridge.sv (one run at 889 ps), and the 889 ps log of the current RTL
+# cut before its end line
+RELEASE30_COMMIT = 7bd6e6a
+BRIDGE_R30       = $(BAD)/bridge_r30
+
+$(BRIDGE_R30)/cfg_bridge.sv: FORCE
+	@mkdir -p $(@D)
+	git show $(RELEASE30_COMMIT):rtl/cfg_bridge.sv > $@.part
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+
+$(BRIDGE_R30)/cfg_port.f: $(BRIDGE_R30)/cfg_bridge.sv $(RTL_SOURCES) $(SIM_MODELS) tests/cfg_port_tb.sv
+	printf '%s\n' $(filter-out rtl/cfg_bridge.sv,$(RTL_SOURCES)) $< $(SIM_MODELS) tests/cfg_port_tb.sv > $@
+
+$(BRIDGE_R30)/cfg_port_889.log: $(BRIDGE_R30)/cfg_port.f
+	$(call sim_cfg_port,$<,889,$@)
+
+own-checks-bad-cfg-port: $(BRIDGE_R30)/cfg_port_889.log $(CHECKS_DIR)/cfg_port_889.log
+	@mkdir -p $(BAD)
+	$(call expect_failure,cfg_port_bridge_r30,python3 scripts/check_cfg_port.py $<,misses in)
+	sed '/^CFG PORT END/,$$d' $(CHECKS_DIR)/cfg_port_889.log > $(BAD)/cfg_port_cut.log
+	$(call expect_failure,cfg_port_cut,python3 scripts/check_cfg_port.py $(BAD)/cfg_port_cut.log,no end line)

@@ -211,15 +211,15 @@ make ci
 
 It runs the sign-off command's function checks (lock, design and bench in
 both grades, coverage and mutants), the own RTL checks of latency, of known
-outputs after reset, against the reference model and in lockstep with release
-2.0, the flow through global placement at 833 ps on the compact outline with
-its checks (unconstrained endpoints, constraints that match nothing, illegal
-macros, unconnected supplies, and `scripts/check_floorplan.py` on
-utilization, keep-outs, region density, east gap, pin sides, macro
-orientation, scan chains and routing layers), the equivalence of that netlist
-with the RTL, and the early sign-off of its constraints and taps in both
-grades. Its last line counts the steps that
-passed and failed.
+outputs after reset, of the register port across resets, against the
+reference model and in lockstep with release 2.0, the flow through global
+placement at 833 ps on the compact outline with its checks (unconstrained
+endpoints, constraints that match nothing, illegal macros, unconnected
+supplies, and `scripts/check_floorplan.py` on utilization, keep-outs, region
+density, east gap, pin sides, macro orientation, scan chains and routing
+layers), the equivalence of that netlist with the RTL, and the early sign-off
+of its constraints and taps in both grades. Its last line counts the steps
+that passed and failed.
 
 Other targets:
 
@@ -235,6 +235,7 @@ Other targets:
 | `make check-top-route` | two instances routed in a small top on the abstract, checked for markers, crossings and open pins |
 | `make commit-views` | copies the abstract and Liberty of a release into `views/` |
 | `make power-tables` | the power tables by macro and cell class, summed from each grade's last sign-off run (`scripts/power_table.py`) |
+| `make check-cfg-port` | the register port with a cfg_clk reset and a clk reset across the acknowledge of a write, then back-to-back reads, at each grade's clk period (`tests/cfg_port_tb.sv`, `scripts/check_cfg_port.py`) |
 | `make own-checks` | the project's own checks of the targets above, at both grades' periods where the period counts |
 | `make own-checks-bad` | every own check on an input that it must reject |
 | `make drc-draws` | 40 further draws of sign-off's drc check on the final GDS (`--seed 1` to `40`, four at a time on 3 cores each, about two hours), then `drc-draws-table`: each draw's verdict, judged and stock markers by rule against the release run's draw, and the windows covered together with their map (`scripts/drc_windows.py`, `scripts/drc_draws.py`); `drc-draws-bad` shows the table failing on bad draws |
