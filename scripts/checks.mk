@@ -148,8 +148,13 @@ check-clock-tree-%:
 	  2>&1 | $(CHECK_FILTER) | tee $(REPORTS)/own_clock_tree_$*.rpt
 
 # The register port with a cfg_clk reset and a clk reset across the
-# acknowledge of a write, then back-to-back reads, at each grade's clk period
-CFG_PORT_LOGS = $(foreach period,$(GRADE_PERIODS),$(CHECKS_DIR)/cfg_port_$(period).log)
+# acknowledge of a write, then back-to-back reads, at each grade's clk period.
+# A third run at a clk period of 3.5 ns checks the bridge's margin on the clock
+# ratio: a new request waits until four clk cycles fit in three cfg_clk
+# periods, and a wait on either the idle count or the acknowledge synchronizer
+# alone fails there, while both pass at the grades' periods.
+CFG_PORT_MARGIN_PERIOD = 3500
+CFG_PORT_LOGS = $(foreach period,$(GRADE_PERIODS) $(CFG_PORT_MARGIN_PERIOD),$(CHECKS_DIR)/cfg_port_$(period).log)
 
 check-cfg-port: $(CFG_PORT_LOGS)
 	@mkdir -p $(REPORTS)
