@@ -11,8 +11,9 @@ against the requirements. A first reading gave findings R1 to R13 and a second
 reading S1 to S5. The Abancay-SDM specification carries every fix. Each finding
 is covered by a run of the testbench (workload, classes, overlap, stall0,
 stall1, tables, regs, reset_clk, reset_cfg, illegal or random), an assertion in
-the RTL, or a flow or sign-off run whose record is in runs/. The result column
-names the run that covered each finding. The findings are listed below.
+the RTL, an own check, or a flow or sign-off run whose record is in runs/. The
+result column names the run that covered each finding. The findings are listed
+below.
 
 +-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
 | ID  | Failing case                    | Severity | Fix                           | Cover                 | Result              |
@@ -52,10 +53,16 @@ names the run that covered each finding. The findings are listed below.
 +-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
 | R6  | A clk reset during a read let   | high     | Read-data hold register on    | reset_clk, reset_cfg  | pass: reset_clk,    |
 |     | cfg_ack rise 7 ns into the      |          | clk. Each domain's reset      | (reset during a read  | reset_cfg           |
-|     | reset. A cfg_clk reset did not  |          | synchronized into the other.  | and a write, access   | (signoff_03)        |
-|     | reach the request synchronizer  |          | cfg_ack low after a clk reset | in the first cycle    |                     |
-|     |                                 |          | until a request is served     | after each reset)     |                     |
-|     |                                 |          | afresh                        |                       |                     |
+|     | reset. A cfg_clk reset did not  |          | synchronized into the other.  | and a write, access   | (signoff_03);       |
+|     | reach the request synchronizer. |          | cfg_ack low after a clk reset | in the first cycle    | register-port       |
+|     | A request served again after    |          | until a request is served     | after each reset).    | check, 0 misses in  |
+|     | either reset could be           |          | afresh. cfg_ack rises only    | Own register-port     | 396 timings at 889, |
+|     | acknowledged after cfg_req      |          | while the request register is | check: either reset   | 833 and 3,500 ps    |
+|     | fell, so the next request took  |          | high, and a new request       | swept across a        | (rtl_04)            |
+|     | that acknowledge and each read  |          | passes to clk only after four | write's acknowledge,  |                     |
+|     | returned the previous read's    |          | edges low with the            | then back-to-back     |                     |
+|     | data                            |          | acknowledge synchronizer      | reads                 |                     |
+|     |                                 |          | clear                         |                       |                     |
 +-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
 | R7  | A tag with RB 400 read an       | medium   | Tags out of range retire as   | illegal               | pass: illegal       |
 |     | unloaded bitmap row and made    |          | unscheduled and loads to      |                       | (signoff_03)        |
@@ -102,11 +109,15 @@ names the run that covered each finding. The findings are listed below.
 |     | access could use data that had  |          | launched                      | inputs, runs/ record  |                     |
 |     | not arrived                     |          |                               |                       |                     |
 +-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
-| S2  | After a short clk reset the clk | high     | Pending and confirm handshake | reset_clk             | pass: reset_clk and |
-|     | side served an old request      |          | after a clk reset. Nothing is |                       | the reset_cfg       |
-|     | again while the requester       |          | served until the cfg side has |                       | bounds (signoff_03) |
-|     | changed the bus, an unrequested |          | held cfg_ack low for two      |                       |                     |
-|     | write                           |          | cycles and confirmed          |                       |                     |
+| S2  | After a short clk reset the clk | high     | Pending and confirm handshake | reset_clk. Own        | pass: reset_clk and |
+|     | side served an old request      |          | after a clk reset. Nothing is | register-port check:  | the reset_cfg       |
+|     | again while the requester       |          | served until the cfg side has | clk reset 14 to 25    | bounds              |
+|     | changed the bus, an unrequested |          | held cfg_ack low for two      | cycles after a        | (signoff_03);       |
+|     | write                           |          | cycles and confirmed. The     | write's request       | register-port       |
+|     |                                 |          | acknowledge of a request      |                       | check, 0 misses in  |
+|     |                                 |          | served again rises only while |                       | 132 clk reset       |
+|     |                                 |          | cfg_req is high               |                       | timings at each     |
+|     |                                 |          |                               |                       | period (rtl_04)     |
 +-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
 | S3  | After one short LLR stall at    | medium   | Drain hold. Input held while  | stall0, stall1        | pass: stall0,       |
 |     | 256QAM every word passed        |          | a ring's backlog is 4 words   |                       | stall1; rate 0.9995 |

@@ -118,11 +118,18 @@ The register port uses a four-phase handshake on cfg_clk, in four steps:
    been seen low.
 
 cfg_write, cfg_addr and cfg_wdata must stay stable from the edge at which
-cfg_req rises until cfg_req has been seen low. They may settle as late as
-2.5 ns after the cfg_clk edge that launches them, because cfg_req is
-registered on cfg_clk before it crosses into clk. Each request is served once,
-except where a reset ends while it is still high (section 8). cfg_rdata is not
-defined while cfg_ack is low.
+cfg_req rises until cfg_req has been seen low. They may settle as late as 2.5
+ns after the cfg_clk edge that launches them, because cfg_req is registered on
+cfg_clk before it crosses into clk. Each request is served once, except where a
+reset ends while it is still high (section 8). cfg_rdata is not defined while
+cfg_ack is low.
+
+cfg_ack rises only at an edge at which the block registers cfg_req high, and it
+answers the request that is high then. A request passes to the clk domain only
+once cfg_req has been registered low for four cfg_clk edges and no acknowledge
+of an earlier serve is still on its way. In a handshake without a reset, the
+next request is never held back by this. After a reset it waits until the
+acknowledge of a repeated serve has cleared (section 8).
 
 cfg_clk may stop while no request is outstanding (cfg_req and cfg_ack low). A
 clk reset taken meanwhile completes its handshake once cfg_clk runs again.
@@ -436,8 +443,9 @@ a clk reset alone is given below.
 | Register      | not served          | Served again only after the cfg side has held cfg_ack low  |
 | requests      |                     | for at least two cfg_clk cycles and confirmed it to the    |
 |               |                     | clk side. A request still high at that point is served     |
-|               |                     | again. When the clk reset acts while cfg_clk is in reset   |
-|               |                     | too, the first acknowledge comes no earlier than ten       |
+|               |                     | again, and its acknowledge rises only if cfg_req is still  |
+|               |                     | high then. When the clk reset acts while cfg_clk is in     |
+|               |                     | reset too, the first acknowledge comes no earlier than ten |
 |               |                     | cfg_clk edges after the cfg_clk reset ends, the steps of   |
 |               |                     | that handshake                                             |
 +---------------+---------------------+------------------------------------------------------------+
@@ -460,9 +468,9 @@ The outcome of a cfg_clk reset alone is given below.
 | Request register | cleared, so the clk side sees no request | follows cfg_req again              |
 +------------------+------------------------------------------+------------------------------------+
 | Register         | The clk side serves nothing while it     | A request still high when the      |
-| requests         | sees the cfg_clk reset. A write served   | reset ends is served again         |
-|                  | before that stands, and one not yet      |                                    |
-|                  | served is not performed                  |                                    |
+| requests         | sees the cfg_clk reset. A write served   | reset ends is served again, and    |
+|                  | before that stands, and one not yet      | its acknowledge rises only if      |
+|                  | served is not performed                  | cfg_req is still high then         |
 +------------------+------------------------------------------+------------------------------------+
 | clk domain       | unaffected. Registers, pipeline, tables  |                                    |
 |                  | and every clk port go on                 |                                    |

@@ -84,6 +84,14 @@ The configuration registers live in the clk domain. The cfg_clk domain holds
 the request register, the acknowledge synchronizer, the read-data capture
 register and the reset-coupling flops of the register-port bridge.
 
+The request register passes cfg_req to clk only once it has been low for four
+cfg_clk edges and the acknowledge synchronizer is clear, and cfg_ack rises only
+while the request register is high. A reset can make the clk side serve a
+request again after the requester has dropped it, and the wait lets that
+acknowledge clear before the next request is served. The clk side drops its
+acknowledge level within four clk cycles of the request falling, so the wait
+holds for clk periods up to 3.75 ns, more than four times either grade's.
+
 Both reset inputs are asynchronous and active low. Each passes through a
 two-flop synchronizer of plain flops clocked by its own clock. The synchronized
 reset is active high and is asserted two edges after the input falls and
