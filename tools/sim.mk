@@ -33,7 +33,7 @@ $(CHECKS_DIR)/reset.log: tests/reset_probe.sv $(RTL_SOURCES) $(SIM_MODELS)
 # Register port across resets
 # ------------------------------------------------------------------------------
 
-# One run per grade, at its clk period in ps. A miss makes the simulator exit
+# One run per clk period in ps. A miss makes the simulator exit
 # nonzero, so the log is kept whatever the status, and its last line gives the
 # status for the check.
 CFG_PORT_THREADS = 4
