@@ -24,11 +24,13 @@ SRAM clocks and holds the last bitmap word of each TRP (Abancay-SDM
 specification, section 16), with figures from the runs named with them on the
 layout of commit 30498e7 (signoff_08_power, signoff_09_release). Release 1.2
 adds the CSI-RS exempt fields as a functional ECO on that layout (section 10).
-Release 2.0 is one new layout, closed at 833 ps and sold in two grades,
-1.125 GHz and 1.2 GHz (section 11). Its pins, registers, latency and
-throughput are release 1.2's, and section 11 gives every figure of sections 2
-to 9 that it changes. The SRAM views are typical only, so every timing and
-power figure that rests on the SRAMs is an estimate.
+Release 2.0 is one new layout, closed at 833 ps and sold in two grades, 1.125
+GHz and 1.2 GHz (section 11). Its pins, registers, latency and throughput are
+release 1.2's, and section 11 gives every figure of sections 2 to 9 that it
+changes. Release 3.0 puts release 2.0 into a compact outline (section 12), and
+release 3.1 repairs the register port in that outline (section 13). The SRAM
+views are typical only, so every timing and power figure that rests on the
+SRAMs is an estimate.
 
 -------------
 2 Views
@@ -651,3 +653,131 @@ not judged. The SRAMs are black boxes, taken as their LEF pins. The lvs check
 holds each cell's layout to its library's and traces metal and vias to every
 pin, supplies included; it extracts no device. The top's own DRC over the
 whole die, with the memories' real layouts, covers what these checks did not.
+
+------------------------------------
+13 Release 3.1: register-port repair
+------------------------------------
+
+Release 3.1 is release 3.0 with the register-port bridge repaired (Abancay-SDM
+specification, section 21). In release 3.0, a read after a reset that made the
+block serve a request again could return the previous read's data. Each
+acknowledge now answers the request that is high when it rises (Abancay-SDM
+interface, sections 2 and 8). A requester that follows the four-phase handshake
+needs no change. Registers must still be written again after a clk reset
+(section 8).
+
+Release 3.1 takes release 3.0's slot. The outline, the pins and the abstract
+are the same file, byte for byte, so sections 12.1 and 12.3 hold unchanged.
+Figures below come from the record run signoff_20_record, repeated by the
+release run signoff_21_release.
+
+13.1 What the top changes
+=========================
+
+The top takes the views below in place of release 3.0's.
+
++---------------------+---------------------------------------+-----------------------------------------+
+| View                | File                                  | Change against release 3.0              |
++=====================+=======================================+=========================================+
+| Abstract            | ``views/sdm.lef``                     | None                                    |
++---------------------+---------------------------------------+-----------------------------------------+
+| Timing models       | ``views/sdm_ss.lib``, ``sdm_tt.lib``, | New arcs of the same ports, one set for |
+|                     | ``sdm_ff.lib``                        | both grades                             |
++---------------------+---------------------------------------+-----------------------------------------+
+| Netlist, parasitics,| ``build/sdm/views/`` (``sdm.v``,      | The new layout                          |
+| GDS                 | ``sdm_*.spef``, ``sdm.gds``)          |                                         |
++---------------------+---------------------------------------+-----------------------------------------+
+| Constraints         | ``sdm_func.sdc``, ``sdm_shift.sdc``   | As in release 3.0                       |
+|                     | (889 ps); ``sdm_1200_func.sdc``,      |                                         |
+|                     | ``sdm_1200_shift.sdc`` (833 ps)       |                                         |
++---------------------+---------------------------------------+-----------------------------------------+
+| Scan chains         | seven chains of 582 flops and chain 7 | A shift takes 582 cycles instead of     |
+|                     | of 577 (531 clk flops, the lockup     | 581. Chain 7 holds three more cfg_clk   |
+|                     | latch and 46 cfg_clk flops)           | flops                                   |
++---------------------+---------------------------------------+-----------------------------------------+
+| Clock balance       | sign-off's mean register arrival      | 180.3 ps at SS, against 186.6 ps        |
+|                     |                                       | (section 13.2)                          |
++---------------------+---------------------------------------+-----------------------------------------+
+| Supply drop         | the block's share of the 3%           | at most 1.5% per rail in the block; the |
+|                     |                                       | top keeps its own drop within 1.5%      |
++---------------------+---------------------------------------+-----------------------------------------+
+
+13.2 Clock, port budgets and supply
+===================================
+
+The port budgets count from sign-off's mean register arrival, the one
+figure to which the top clocks the registers next to the block's ports:
+
++---------+-----------------------------------+----------------------------------+
+| Corner  | clk, sign-off's mean arrival      | cfg_clk, sign-off's mean arrival |
++=========+===================================+==================================+
+| SS      | 180.3 ps (release 3.0: 186.6)     | 67.0 ps (72.0)                   |
++---------+-----------------------------------+----------------------------------+
+| TT      | 138.8 ps (145.1)                  | 50.9 ps (54.4)                   |
++---------+-----------------------------------+----------------------------------+
+| FF      | 117.2 ps (123.6)                  | 42.6 ps (45.3)                   |
++---------+-----------------------------------+----------------------------------+
+
+The own clock check's mean late arrival at SS, 194.9 ps, lies 14.6 ps after
+sign-off's and is not a figure to balance to. The two-instance top of ``make
+check-views`` clocks its neighbouring registers at sign-off's arrival for
+each corner and reads:
+
++---------+-----------------------------------------+-----------------+-----------------+-----------+
+| Corner  | Worst setup path (budget)               | Setup at 889 ps | Setup at 833 ps | Hold      |
++=========+=========================================+=================+=================+===========+
+| SS      | smp_ready to the top pin (400 ps)       | +80.3 ps        | +24.3 ps        | +57.7 ps  |
++---------+-----------------------------------------+-----------------+-----------------+-----------+
+| TT      | smp_ready to the top pin (400 ps)       | +124.8 ps       | +68.8 ps        | +33.8 ps  |
++---------+-----------------------------------------+-----------------+-----------------+-----------+
+| FF      | smp_ready to the top pin (400 ps)       | +145.0 ps       | +89.0 ps        | +23.3 ps  |
++---------+-----------------------------------------+-----------------+-----------------+-----------+
+
+At 833 ps the top's thinnest path is smp_ready, with 24.3 ps at SS against
+its budget of 400 ps of output delay counted from the mean arrival. A top
+whose registers next to smp_ready are clocked later than 180.3 ps at SS eats
+into that margin one for one.
+
+The block keeps at most 1.5% of static drop on each rail (1.28% on VDD and
+1.02% on VSS at 1.125 GHz, 1.37% and 1.09% at 1.2 GHz), and the top must keep
+its own drop to the block's M9 supply pins within the other 1.5%.
+
+13.3 Figures of both grades
+===========================
+
+The table gives the block's own figures in each grade (signoff_20_record).
+
++------------------------------------+---------------------------+---------------------------+
+| Figure                             | 1.125 GHz (889 ps)        | 1.2 GHz (833 ps)          |
++====================================+===========================+===========================+
+| Setup at SS, TT, FF (func)         | +82.4, +116.5, +136.7 ps  | +26.4, +60.5, +80.7 ps    |
++------------------------------------+---------------------------+---------------------------+
+| Setup at SS (shift)                | +3,420 ps                 | +3,420 ps                 |
++------------------------------------+---------------------------+---------------------------+
+| Hold at SS, TT, FF                 | +23.9, +16.3, +7.1 ps     | +23.9, +16.3, +7.1 ps     |
++------------------------------------+---------------------------+---------------------------+
+| Power at TT on the workload        | 40.77 mW (at most 42)     | 43.42 mW (at most 44.8)   |
++------------------------------------+---------------------------+---------------------------+
+| Static IR drop, VDD and VSS        | 1.28%, 1.02% (at most     | 1.37%, 1.09% (at most     |
+|                                    | 1.5)                      | 1.5)                      |
++------------------------------------+---------------------------+---------------------------+
+| Top's share of the 3% drop         | 1.5% on each rail         | 1.5% on each rail         |
++------------------------------------+---------------------------+---------------------------+
+| Scan chains                        | 7 x 582 and 1 x 577 flops | same                      |
++------------------------------------+---------------------------+---------------------------+
+
+The block's worst hold path (+7.1 ps at FF) runs from the port tbl_data[64]
+to its load register. The next thinnest hold paths at the ports are
+scan_in[7] (+9.3 ps), cfg_rst_n into its synchronizer (+13.1 ps), smp_iq[48]
+(+16.7 ps) and cfg_req into its request register (+21.1 ps). The top should
+keep at least 6 ps of hold slack on every path into the block's inputs in its
+own timing, as for release 3.0.
+
+The block's GDS passed sign-off's drc and lvs checks (signoff_21_release). The
+drc check runs the flow's KLayout deck on 50 of the die's 247 windows of 10 um
+in each run and had no judged marker; the 23,302 markers in 14 rules that stock
+blocks break too are not judged. The SRAMs are black boxes, taken as their LEF
+pins. The lvs check holds each cell's layout to its library's and traces metal
+and vias to every pin, supplies included (0 opens in 29,410 nets); it extracts
+no device. The top's own DRC over the whole die, with the memories' real
+layouts, covers what these checks did not.

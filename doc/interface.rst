@@ -126,10 +126,10 @@ cfg_ack is low.
 
 cfg_ack rises only at an edge at which the block registers cfg_req high, and it
 answers the request that is high then. A request passes to the clk domain only
-once cfg_req has been registered low for four cfg_clk edges and no acknowledge
-of an earlier serve is still on its way. In a handshake without a reset, the
-next request is never held back by this. After a reset it waits until the
-acknowledge of a repeated serve has cleared (section 8).
+once the block's request register has been low for four cfg_clk edges and no
+acknowledge of an earlier serve is still on its way. In a handshake without a
+reset, the next request is never held back by this. After a reset it waits
+until the acknowledge of a repeated serve has cleared (section 8).
 
 cfg_clk may stop while no request is outstanding (cfg_req and cfg_ack low). A
 clk reset taken meanwhile completes its handshake once cfg_clk runs again.

@@ -1740,3 +1740,102 @@ seeds: 0 differences on the RTL and on the netlist. It fails on the RTL copy
 with the lane sum's bound one too high (46 cycles) and on the netlist with
 one NOR2 in front of an LLR register swapped for a NAND2 (3,835 cycles), run
 lockstep_02_release20. No RTL change was made.
+
+-------------------------------------
+21 Release 3.1: register-port repair
+-------------------------------------
+
+Release 3.1 is release 3.0 with the register-port bridge repaired. The
+function, the registers, the ports, the outline, the pins, the latency of 10
+cycles and both speed grades stay, and one layout closed at 833 ps is signed
+off at 1.125 GHz and 1.2 GHz. The abstract is release 3.0's, so the block
+drops into release 3.0's slot.
+
+21.1 The change
+===============
+
+Each acknowledge of the register port answers the request that is high when it
+rises, also after a reset that makes the bridge serve a request again (section
+3; Abancay-SDM interface, sections 2 and 8). The change touches only the
+cfg_clk side of the bridge. Three cfg_clk flops are added (a two-bit idle count
+and the shown acknowledge), so chain 7 holds 46 cfg_clk flops. A handshake
+without a reset keeps every cycle of release 3.0.
+
+The layout was built anew from synthesis with release 3.0's floorplan, flow
+and settings. No ECO stage was needed on the routed database.
+
+21.2 Results
+============
+
+The table gives the figures of the final layout in each grade, from the record
+run signoff_20_record, which the release run signoff_21_release repeated,
+against release 3.0 (signoff_17_record). Slacks are at SS for setup and at
+the worst corner for hold; named paths come from sign-off's own timing at SS
+in the func mode.
+
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Figure                                 | Release 3.0 (889; 833 ps)     | 3.1 at 1.125 GHz              | 3.1 at 1.2 GHz        |
++========================================+===============================+===============================+=======================+
+| Utilization (sign-off)                 | 67.3%                         | 67.6%                         | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Setup at SS, TT, FF, func              | +63.1, +108.7, +132.3 ps;     | +82.4, +116.5, +136.7 ps      | +26.4, +60.5, +80.7   |
+|                                        | +7.1, +52.7, +76.3 ps         |                               | ps                    |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Hold at SS, TT, FF                     | +27.3, +17.4, +9.8 ps         | +23.9, +16.3, +7.1 ps         | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Bitmap read to smp_ready               | +63.1; +7.1 ps                | +82.4 ps                      | +26.4 ps              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Tags to bitmap gate enables            | +83.5; +27.5 ps               | +127.6 ps                     | +71.6 ps              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Tags to bitmap address                 | +68.1; +12.1 ps               | +87.4 ps                      | +31.4 ps              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Weight-row broadcast (a1_*)            | +81.3; +25.3 ps               | +87.1 ps                      | +31.1 ps              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Arithmetic stages A1 to A4             | 770.8, 776.7, 770.1, 727.5 ps | 767.5, 762.7, 759.8, 711.6 ps | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Power at TT, workload                  | 40.42; 43.05 mW               | 40.77 mW                      | 43.42 mW              |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| IR drop, VDD and VSS                   | 1.01%, 1.05%; 1.08%, 1.12%    | 1.28%, 1.02%                  | 1.37%, 1.09%          |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Mean register arrival at SS, TT, FF    | 186.6, 145.1, 123.6 ps        | 180.3, 138.8, 117.2 ps        | same                  |
+| (sign-off)                             |                               |                               |                       |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Insertion, skew at SS (own check)      | 161.1 to 208.9 ps, 47.8 ps    | 159.8 to 215.0 ps, 55.3 ps    | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Bitmap lead (own check's mean)         | 29.2, 38.6 ps                 | 32.5, 35.2 ps                 | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| SLVT share                             | 14.2%                         | 18.2%                         | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Cells, synthesized and placed          | 22,000 and 26,460             | 22,381 and 27,042             | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Scan chains                            | 8 x 581                       | 7 x 582, 1 x 577              | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+| Mutants, coverage                      | 29/30, 19/20; 98.6%, 97.2%    | 29/30, 19/20; 98.6%, 97.2%    | same                  |
++----------------------------------------+-------------------------------+-------------------------------+-----------------------+
+
+Synthesis gave 381 cells more than for release 3.0, though the bridge adds
+only three flops and a few gates, and the layout came out with more setup
+margin and less hold margin. The thinnest margins of the 1.2 GHz grade are
+now 26.4 ps on smp_ready and 31.1 ps on the weight-row broadcast. Hold at FF
+keeps 7.1 ps, on the port path from tbl_data[64] to its load register.
+Sign-off's mean register arrival moved 6.3 ps earlier at SS.
+
+Sign-off's drc check had no judged marker in the release run's draw of 50 of
+the die's 247 windows, and 23,302 markers in the 14 rules that stock blocks
+break too, which are not judged. The lvs check traced the GDS to every pin with
+0 opens in 29,410 nets and 0 shorts, and extracts no device. The notes of
+section 20.7 on glitch power, SRAM power, the static IR model, the shared RC
+rules and the SRAMs' timing views hold for release 3.1.
+
+21.3 Proof of function
+======================
+
+The own register-port check (``make check-cfg-port``, run rtl_04) sweeps a
+cfg_clk reset over 24 timings and a clk reset over 12 timings across the
+acknowledge of a write, with the requester holding cfg_req 0 to 10 cycles
+after the acknowledge, then reads two registers back to back and checks every
+read and every rise of cfg_ack. It misses in 18 of 264 and 36 of 132 timings
+on release 3.0's bridge at 889 ps and in none on the repaired bridge at 889,
+833 and 3,500 ps. The locked testbench, mutants and coverage give release
+3.0's figures, and the lockstep against release 2.0's RTL finds no difference
+in any port cycle on the RTL (two seeds) and the final netlist.
