@@ -11,11 +11,14 @@ import sys
 CASES = {
     1: ("cfg_clk reset", 24 * 11),
     2: ("clk reset", 12 * 11),
+    3: ("both resets", 13 * 15 * 11),
 }
 REQUESTS_PER_SCENARIO = 12
-READS_PER_SCENARIO = {1: 10, 2: 9}
+READS_PER_SCENARIO = {1: 10, 2: 9, 3: 9}
 
-MISS = re.compile(r"^MISS grade (\d+) case (\d+) offset (\d+) H (\d+) edge (\d+): (.+)$")
+# Case 3 gives two offsets, cfg_clk edges then clk cycles (5,22)
+MISS = re.compile(r"^MISS grade (\d+) case (\d+) offset (\d+(?:,\d+)?) H (\d+) edge (\d+): (.+)$")
+OFFSET_FIELDS = {1: 1, 2: 1, 3: 2}
 END = re.compile(r"^CFG PORT END grade (\d+): (\d+) scenarios, (\d+) requests, (\d+) reads checked, "
                  r"(\d+) acknowledge rises checked, (\d+) misses$")
 STATUS = re.compile(r"^simulator exit status (\d+)$")
@@ -37,7 +40,13 @@ def read_log(path, failures):
             if not match:
                 failures.append(f"{path}:{number}: unparsed miss line: {line}")
                 continue
-            misses.append((int(match.group(2)), int(match.group(3)), int(match.group(4)), line))
+            case = int(match.group(2))
+            offset = tuple(int(value) for value in match.group(3).split(","))
+            if case not in CASES:
+                failures.append(f"{path}:{number}: case {case} is not in the plan: {line}")
+            elif len(offset) != OFFSET_FIELDS[case]:
+                failures.append(f"{path}:{number}: case {case} with {len(offset)} offsets: {line}")
+            misses.append((case, offset, int(match.group(4)), line))
         elif line.startswith("CFG PORT END"):
             match = END.match(line)
             if not match:
@@ -99,7 +108,7 @@ def main():
         for case, (title, timings) in CASES.items():
             missed = sorted({(offset, hold) for number, offset, hold, _ in run["misses"] if number == case})
             if missed:
-                listed = " ".join(f"{offset}/{hold}" for offset, hold in missed)
+                listed = " ".join(f"{','.join(map(str, offset))}/{hold}" for offset, hold in missed)
                 print(f"grade {run['grade']} case {case} ({title}): {len(missed)} of {timings} timings miss, "
                       f"offset/H {listed}")
                 failures.append(f"{name}: case {case} ({title}) misses in {len(missed)} of {timings} timings")

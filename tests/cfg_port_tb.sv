@@ -12,7 +12,9 @@ module cfg_port_tb;
 
   // Sweeps and limits. The write's acknowledge rises four edges after its
   // request at both grades, so the cfg_clk reset falls from three cycles before
-  // that rise to past the end of the handshake at the longest hold.
+  // that rise to past the end of the handshake at the longest hold. With both
+  // resets the clk reset falls every second cycle from 10 to 38, so the two
+  // come in either order and overlap or not.
   localparam int HOLD_MAX          = 10;
   localparam int CFG_RESET_FIRST   = 1;
   localparam int CFG_RESET_OFFSETS = 24;
@@ -20,9 +22,15 @@ module cfg_port_tb;
   localparam int CLK_RESET_FIRST   = 14;
   localparam int CLK_RESET_OFFSETS = 12;
   localparam int CLK_RESET_CYCLES  = 4;
+  localparam int BOTH_CFG_OFFSETS  = 13;
+  localparam int BOTH_CLK_FIRST    = 10;
+  localparam int BOTH_CLK_STEP     = 2;
+  localparam int BOTH_CLK_OFFSETS  = 15;
   localparam int READ_PAIRS        = 4;
   localparam int ACK_TIMEOUT       = 64;
   localparam int IDLE_TAIL         = 8;
+  localparam int SCENARIOS         = (CFG_RESET_OFFSETS + CLK_RESET_OFFSETS + BOTH_CFG_OFFSETS * BOTH_CLK_OFFSETS)
+                                     * (HOLD_MAX + 1);
 
   // Registers
   localparam logic [7:0]  CTRL       = 8'h00;
@@ -124,19 +132,23 @@ module cfg_port_tb;
   // Misses and counts
   // ---------------------------------------------------------------------------
 
-  int scenario_case   = 0;
-  int scenario_offset = 0;
-  int scenario_hold   = 0;
+  int scenario_case       = 0;
+  int scenario_offset     = 0;
+  int scenario_clk_offset = 0;
+  int scenario_hold       = 0;
   int scenarios = 0;
   int requests  = 0;
   int reads     = 0;
   int rises     = 0;
   int misses    = 0;
 
+  // With both resets the offset field reads cfg_clk edges, then clk cycles.
   task automatic miss(string what);
+    string offset = scenario_case == 3 ? $sformatf("%0d,%0d", scenario_offset, scenario_clk_offset)
+                                       : $sformatf("%0d", scenario_offset);
     misses++;
-    $display("MISS grade %0d case %0d offset %0d H %0d edge %0d: %s",
-             grade, scenario_case, scenario_offset, scenario_hold, cfg_edge, what);
+    $display("MISS grade %0d case %0d offset %s H %0d edge %0d: %s",
+             grade, scenario_case, offset, scenario_hold, cfg_edge, what);
     $error("register port miss");
   endtask
 
@@ -264,16 +276,17 @@ module cfg_port_tb;
   // Scenario
   // ---------------------------------------------------------------------------
 
-  // A known start, CTRL written and read back, the CSI0 write with the reset
-  // across its acknowledge, then back-to-back reads. The clk reset restores
-  // CTRL, and whether it also undoes the CSI0 write depends on timing, so CSI0
-  // is judged after a cfg_clk reset only.
-  task automatic scenario(int case_number, int offset, int hold);
+  // A known start, CTRL written and read back, the CSI0 write with one or both
+  // resets across its acknowledge, then back-to-back reads. The clk reset
+  // restores CTRL, and whether it also undoes the CSI0 write depends on timing,
+  // so CSI0 is judged after a cfg_clk reset only.
+  task automatic scenario(int case_number, int offset, int hold, int clk_offset = 0);
     logic [31:0] ctrl_after = case_number == 1 ? CTRL_VALUE : 32'd0;
 
-    scenario_case   = case_number;
-    scenario_offset = offset;
-    scenario_hold   = hold;
+    scenario_case       = case_number;
+    scenario_offset     = offset;
+    scenario_clk_offset = clk_offset;
+    scenario_hold       = hold;
     scenarios++;
 
     full_reset();
@@ -281,10 +294,16 @@ module cfg_port_tb;
     read_register(CTRL, CTRL_VALUE);
 
     fork
-      if (case_number == 1) cfg_reset_at(offset);
-      else                  clk_reset_at(offset);
+      if (case_number != 2) cfg_reset_at(offset);
+      if (case_number == 2) clk_reset_at(offset);
+      if (case_number == 3) clk_reset_at(clk_offset);
     join_none
     write_register(CSI0, CSI0_VALUE, hold);
+
+    // With both resets the reads wait until both inputs have risen. A later
+    // clk reset can fall after the write's handshake, and a read served before
+    // it would still return CTRL as written.
+    if (case_number == 3) wait fork;
 
     for (int pair = 0; pair < READ_PAIRS; pair++) begin
       read_register(CW_CFG0, CW_DEFAULT);
@@ -316,14 +335,23 @@ module cfg_port_tb;
       end
     end
 
+    for (int offset = CFG_RESET_FIRST; offset < CFG_RESET_FIRST + BOTH_CFG_OFFSETS; offset++) begin
+      for (int step = 0; step < BOTH_CLK_OFFSETS; step++) begin
+        for (int hold = 0; hold <= HOLD_MAX; hold++) begin
+          scenario(3, offset, hold, BOTH_CLK_FIRST + step * BOTH_CLK_STEP);
+        end
+      end
+    end
+
     $display("CFG PORT END grade %0d: %0d scenarios, %0d requests, %0d reads checked, %0d acknowledge rises checked, %0d misses",
              grade, scenarios, requests, reads, rises, misses);
     $finish;
   end
 
-  // Watchdog, about three times the 140 cfg_clk cycles that a scenario takes
+  // Watchdog, about three times the 200 cfg_clk cycles that a scenario takes
+  // at a clk period of 3.5 ns
   initial begin
-    #(CFG_PERIOD_NS * 400.0 * (CFG_RESET_OFFSETS + CLK_RESET_OFFSETS) * (HOLD_MAX + 1));
+    #(CFG_PERIOD_NS * 600.0 * SCENARIOS);
     $fatal(1, "watchdog: the sweep did not finish");
   end
 
