@@ -32,21 +32,26 @@ wait never holds it back there.
 ``make check-cfg-port`` runs ``tests/cfg_port_tb.sv`` on the RTL at each
 grade's clk period and at 3.5 ns, and ``scripts/check_cfg_port.py`` reads the
 logs. Every scenario starts from a reset of both domains, writes CTRL to 3
-and reads it back, then writes 0x0001_0001 to CSI0 with one reset across the
-write's acknowledge, which rises four cfg_clk edges after the request:
+and reads it back, then writes 0x0001_0001 to CSI0 with one or both resets
+across the write's acknowledge, which rises four cfg_clk edges after the
+request:
 
 - cfg_rst_n falls 1 to 24 cfg_clk edges after the write's request, low for 3
   cycles (24 timings),
 - rst_n falls 14 to 25 clk cycles after the request, low for 4 clk cycles
-  (12 timings).
+  (12 timings),
+- both fall, cfg_rst_n 1 to 13 cfg_clk edges and rst_n every second clk cycle
+  from 10 to 38 after the request, each low as above, so that either can come
+  first and the two overlap or not (195 timings).
 
 The requester holds cfg_req 0 to 10 cycles after it has seen cfg_ack high,
 and raises the next request at the edge after it has seen cfg_ack low. Eight
 back-to-back reads of CW_CFG0 and CTRL and a read of CSI0 follow, each
-judged (CTRL 3 after the cfg_clk reset, 0 after the clk reset; CSI0 only
-after the cfg_clk reset). A rise of cfg_ack must follow an edge that sampled
-cfg_req high. Each run has 396 scenarios, 4,752 requests and 3,828 judged
-reads, and takes under a second.
+judged (CTRL 3 after the cfg_clk reset, 0 after the clk reset or both; CSI0
+only after the cfg_clk reset alone). With both resets the reads start once
+both have ended, and a miss line gives the two offsets (offset 7,14). A rise
+of cfg_ack must follow an edge that sampled cfg_req high. Each run has 2,541
+scenarios, 30,492 requests and 23,133 judged reads, and takes under a second.
 
 3 Results
 =========

@@ -254,7 +254,7 @@ Other targets:
 | `make check-top-route` | two instances routed in a small top on the abstract, checked for markers, crossings and open pins |
 | `make commit-views` | copies the abstract and Liberty of a release into `views/` |
 | `make power-tables` | the power tables by macro and cell class, summed from each grade's last sign-off run (`scripts/power_table.py`) |
-| `make check-cfg-port` | the register port with a cfg_clk reset and a clk reset across the acknowledge of a write, then back-to-back reads, at each grade's clk period and at 3.5 ns for the bridge's margin on the clock ratio (`tests/cfg_port_tb.sv`, `scripts/check_cfg_port.py`); `own-checks-bad-cfg-port` shows it failing on release 3.0's bridge |
+| `make check-cfg-port` | the register port with a cfg_clk reset, a clk reset and both resets together across the acknowledge of a write, then back-to-back reads, at each grade's clk period and at 3.5 ns for the bridge's margin on the clock ratio (`tests/cfg_port_tb.sv`, `scripts/check_cfg_port.py`); `own-checks-bad-cfg-port` shows it failing on release 3.0's bridge |
 | `make own-checks` | the project's own checks of the targets above, at both grades' periods where the period counts |
 | `make own-checks-bad` | every own check on an input that it must reject |
 | `make drc-draws` | 40 further draws of sign-off's drc check on the final GDS (`--seed 1` to `40`, four at a time on 3 cores each, about two hours), then `drc-draws-table`: each draw's verdict, judged and stock markers by rule against the release run's draw, and the windows covered together with their map (`scripts/drc_windows.py`, `scripts/drc_draws.py`); `drc-draws-bad` shows the table failing on bad draws |
