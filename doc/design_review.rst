@@ -56,12 +56,12 @@ below.
 |     | reset. A cfg_clk reset did not  |          | synchronized into the other.  | and a write, access   | (signoff_03);       |
 |     | reach the request synchronizer. |          | cfg_ack low after a clk reset | in the first cycle    | register-port       |
 |     | A request served again after    |          | until a request is served     | after each reset).    | check, 0 misses in  |
-|     | either reset could be           |          | afresh. cfg_ack rises only    | Own register-port     | 396 timings at 889, |
-|     | acknowledged after cfg_req      |          | while the request register is | check: either reset   | 833 and 3,500 ps    |
-|     | fell, so the next request took  |          | high, and a new request       | swept across a        | (rtl_04)            |
-|     | that acknowledge and each read  |          | passes to clk only after four | write's acknowledge,  |                     |
-|     | returned the previous read's    |          | edges low with the            | then back-to-back     |                     |
-|     | data                            |          | acknowledge synchronizer      | reads                 |                     |
+|     | either reset could be           |          | afresh. cfg_ack rises only    | Own register-port     | 2,541 timings at    |
+|     | acknowledged after cfg_req      |          | while the request register is | check: either reset   | 889, 833 and 3,500  |
+|     | fell, so the next request took  |          | high, and a new request       | or both swept across  | ps (rtl_04)         |
+|     | that acknowledge and each read  |          | passes to clk only after four | a write's             |                     |
+|     | returned the previous read's    |          | edges low with the            | acknowledge, then     |                     |
+|     | data                            |          | acknowledge synchronizer      | back-to-back reads    |                     |
 |     |                                 |          | clear                         |                       |                     |
 +-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
 | R7  | A tag with RB 400 read an       | medium   | Tags out of range retire as   | illegal               | pass: illegal       |
@@ -113,10 +113,11 @@ below.
 |     | side served an old request      |          | after a clk reset. Nothing is | register-port check:  | the reset_cfg       |
 |     | again while the requester       |          | served until the cfg side has | clk reset 14 to 25    | bounds              |
 |     | changed the bus, an unrequested |          | held cfg_ack low for two      | cycles after a        | (signoff_03);       |
-|     | write                           |          | cycles and confirmed. The     | write's request       | register-port       |
-|     |                                 |          | acknowledge of a request      |                       | check, 0 misses in  |
-|     |                                 |          | served again rises only while |                       | 132 clk reset       |
-|     |                                 |          | cfg_req is high               |                       | timings at each     |
+|     | write                           |          | cycles and confirmed. The     | write's request,      | register-port       |
+|     |                                 |          | acknowledge of a request      | alone and with a      | check, 0 misses in  |
+|     |                                 |          | served again rises only while | cfg_clk reset         | 132 clk reset and   |
+|     |                                 |          | cfg_req is high               |                       | 2,145 combined      |
+|     |                                 |          |                               |                       | timings at each     |
 |     |                                 |          |                               |                       | period (rtl_04)     |
 +-----+---------------------------------+----------+-------------------------------+-----------------------+---------------------+
 | S3  | After one short LLR stall at    | medium   | Drain hold. Input held while  | stall0, stall1        | pass: stall0,       |

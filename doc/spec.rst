@@ -1831,11 +1831,11 @@ rules and the SRAMs' timing views hold for release 3.1.
 ======================
 
 The own register-port check (``make check-cfg-port``, run rtl_04) sweeps a
-cfg_clk reset over 24 timings and a clk reset over 12 timings across the
-acknowledge of a write, with the requester holding cfg_req 0 to 10 cycles
-after the acknowledge, then reads two registers back to back and checks every
-read and every rise of cfg_ack. It misses in 18 of 264 and 36 of 132 timings
-on release 3.0's bridge at 889 ps and in none on the repaired bridge at 889,
-833 and 3,500 ps. The locked testbench, mutants and coverage give release
+cfg_clk reset over 24 timings, a clk reset over 12 timings and both together
+over 195 timings across the acknowledge of a write, with the requester holding
+cfg_req 0 to 10 cycles after the acknowledge, then reads two registers back to
+back and checks every read and every rise of cfg_ack. It misses in 116 of 2,541
+timings on release 3.0's bridge at 889 ps and in none on the repaired bridge at
+889, 833 and 3,500 ps. The locked testbench, mutants and coverage give release
 3.0's figures, and the lockstep against release 2.0's RTL finds no difference
 in any port cycle on the RTL (two seeds) and the final netlist.

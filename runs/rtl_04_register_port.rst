@@ -56,20 +56,21 @@ scenarios, 30,492 requests and 23,133 judged reads, and takes under a second.
 3 Results
 =========
 
-The table gives the timings that missed, of 264 cfg_clk reset and 132 clk
-reset timings, on release 3.0's bridge (7bd6e6a, read from version control
-by ``make own-checks-bad-cfg-port``) and on the repaired bridge (b3e3034,
-with the bench at efb9dba).
+The table gives the timings that missed, of 264 cfg_clk reset, 132 clk reset
+and 2,145 timings of both resets, on release 3.0's bridge (7bd6e6a, read from
+version control by ``make own-checks-bad-cfg-port``) and on the repaired bridge
+(b3e3034), with the bench at 39a4d4e. Its first two cases gave the same counts
+with the bench at efb9dba, before the third case was added.
 
-+-----------------+------------------------+------------------------+
-| clk period      | Release 3.0's bridge   | Repaired bridge        |
-+=================+========================+========================+
-| 889 ps          | 18 and 36 (677 misses) | 0 and 0                |
-+-----------------+------------------------+------------------------+
-| 833 ps          | 18 and 33 (641 misses) | 0 and 0                |
-+-----------------+------------------------+------------------------+
-| 3.5 ns (margin) | 20 and 0 (88 misses)   | 0 and 0                |
-+-----------------+------------------------+------------------------+
++-----------------+------------------------------+------------------------+
+| clk period      | Release 3.0's bridge         | Repaired bridge        |
++=================+==============================+========================+
+| 889 ps          | 18, 36 and 62 (1,432 misses) | 0, 0 and 0             |
++-----------------+------------------------------+------------------------+
+| 833 ps          | 18, 33 and 66 (1,445 misses) | 0, 0 and 0             |
++-----------------+------------------------------+------------------------+
+| 3.5 ns (margin) | 20, 0 and 205 (381 misses)   | 0, 0 and 0             |
++-----------------+------------------------------+------------------------+
 
 The first misses of release 3.0's bridge at 889 ps:
 
@@ -96,23 +97,24 @@ On b3e3034 the other function runs gave:
 4 Hand mutants of the repair
 ============================
 
-Five changes of the repaired bridge were run by hand against the bench (all
-three periods) and, for the last, the lockstep. They are not part of any
-make target.
+Five changes of the repaired bridge were run by hand against the bench at
+39a4d4e (all three periods and all three cases) and, for the last, the
+lockstep. They are not part of any make target.
 
 +--------------------------------------------------+------------------------------------------+
 | Change                                           | Result                                   |
 +==================================================+==========================================+
 | cfg_ack without the request register             | 72 and 66 misses at 889 and 833 ps       |
+|                                                  | (bench at efb9dba)                       |
 +--------------------------------------------------+------------------------------------------+
-| Wait on the acknowledge synchronizer only        | passes at 889 and 833 ps, 6 misses at    |
+| Wait on the acknowledge synchronizer only        | passes at 889 and 833 ps, 11 misses at   |
 |                                                  | 3.5 ns                                   |
 +--------------------------------------------------+------------------------------------------+
 | Wait on the idle count only                      | passes at 889 and 833 ps, 3 misses at    |
 |                                                  | 3.5 ns                                   |
 +--------------------------------------------------+------------------------------------------+
-| Idle count of three edges instead of four        | passes at every period tried (889 ps to  |
-|                                                  | 4 ns)                                    |
+| Idle count of three edges instead of four        | passes at 889, 833 and 3,500 ps, and at  |
+|                                                  | 1.25 to 4 ns with the bench at efb9dba   |
 +--------------------------------------------------+------------------------------------------+
 | cfg_ack not held after the request register      | passes the bench; the lockstep fails     |
 | falls                                            | (1,792 cycles differ from release 2.0)   |

@@ -85,7 +85,7 @@ each check of the sign-off command left out or estimated is listed under
 | Cells | <= 50,000 placed | 27,042 placed; sign-off's size check counts 21,642 logic cells (buffers and ties aside) of the 50,000 planned | same | signoff_20 |
 | Scan | eight chains, full scan | seven chains of 582 flops and one of 577 (531 clk and 46 cfg_clk flops behind the lockup latch); shift simulation passes | same | own scan check (signoff_20) |
 | Reset | no control output unknown after reset | none unknown | same | own four-state reset check |
-| Register port across resets | each acknowledge answers its own request, each read its register | 0 misses in 396 scenarios of a cfg_clk or clk reset across a write's acknowledge, then back-to-back reads; also at a clk period of 3.5 ns | same | own register-port check (rtl_04) |
+| Register port across resets | each acknowledge answers its own request, each read its register | 0 misses in 2,541 scenarios of a cfg_clk reset, a clk reset or both across a write's acknowledge, then back-to-back reads; also at a clk period of 3.5 ns | same | own register-port check (rtl_04) |
 | Function against release 2.0 | every port in every cycle | 0 differences on the RTL (two seeds) and the final netlist | same | own lockstep check (signoff_20) |
 | Bit-exact to the model | RTL equals the reference model | the workload slot and seven directed cases match | same | own model check |
 | Two-instance top at sign-off's mean arrival | slack >= 0, 0 markers | smp_ready +80.3 ps at SS (400 ps budget); 0 router and 0 OpenROAD markers | +24.3 ps on smp_ready at SS | views check and routed top (signoff_20) |
@@ -148,10 +148,10 @@ run rtl_04.
   rises (specification, section 3; interface, sections 2 and 8). Normal
   handshakes keep their timing, and the lockstep against release 2.0 passes
   every port in every cycle. Three cfg_clk flops are added.
-- Checks: `make check-cfg-port` sweeps a cfg_clk or clk reset across the
-  acknowledge of a write, with the requester holding cfg_req 0 to 10 cycles,
-  then reads two registers back to back, at 889, 833 and 3,500 ps. It misses
-  in 18 of 264 and 36 of 132 timings on release 3.0's bridge at 889 ps and in
+- Checks: `make check-cfg-port` sweeps a cfg_clk reset, a clk reset or both
+  across the acknowledge of a write, with the requester holding cfg_req 0 to
+  10 cycles, then reads two registers back to back, at 889, 833 and 3,500 ps.
+  It misses in 116 of 2,541 timings on release 3.0's bridge at 889 ps and in
   none on the repaired one. It runs in CI.
 - Layout: built anew from synthesis with release 3.0's floorplan, flow and
   settings (signoff_20). No ECO stage was needed on the routed database.
