@@ -775,9 +775,11 @@ own timing, as for release 3.0.
 
 The block's GDS passed sign-off's drc and lvs checks (signoff_21_release). The
 drc check runs the flow's KLayout deck on 50 of the die's 247 windows of 10 um
-in each run and had no judged marker; the 23,302 markers in 14 rules that stock
-blocks break too are not judged. The SRAMs are black boxes, taken as their LEF
-pins. The lvs check holds each cell's layout to its library's and traces metal
-and vias to every pin, supplies included (0 opens in 29,410 nets); it extracts
-no device. The top's own DRC over the whole die, with the memories' real
-layouts, covers what these checks did not.
+in each run; with 40 further draws, 193 windows were checked with no judged
+marker, and 54 windows, 50 of them at least half over an SRAM, were never
+checked (drc_02_draws). The 23,302 markers in 14 rules that stock blocks break
+too are not judged. The SRAMs are black boxes, taken as their LEF pins. The lvs
+check holds each cell's layout to its library's and traces metal and vias to
+every pin, supplies included (0 opens in 29,410 nets); it extracts no device.
+The top's own DRC over the whole die, with the memories' real layouts, covers
+what these checks did not.

@@ -1821,11 +1821,13 @@ keeps 7.1 ps, on the port path from tbl_data[64] to its load register.
 Sign-off's mean register arrival moved 6.3 ps earlier at SS.
 
 Sign-off's drc check had no judged marker in the release run's draw of 50 of
-the die's 247 windows, and 23,302 markers in the 14 rules that stock blocks
-break too, which are not judged. The lvs check traced the GDS to every pin with
-0 opens in 29,410 nets and 0 shorts, and extracts no device. The notes of
-section 20.7 on glitch power, SRAM power, the static IR model, the shared RC
-rules and the SRAMs' timing views hold for release 3.1.
+the die's 247 windows, nor in 40 further draws, which together checked 193
+windows (run drc_02_draws); 50 of the 54 windows never checked lie at least
+half over an SRAM. The 23,302 markers of the release run's draw lie in the 14
+rules that stock blocks break too, which are not judged. The lvs check traced
+the GDS to every pin with 0 opens in 29,410 nets and 0 shorts, and extracts no
+device. The notes of section 20.7 on glitch power, SRAM power, the static IR
+model, the shared RC rules and the SRAMs' timing views hold for release 3.1.
 
 21.3 Proof of function
 ======================

@@ -55,3 +55,4 @@ drc_01_draws,2026-12-21,1c1028e,6_final,,,,,0,21852,26460,40 further draws of th
 rtl_04_register_port,2026-12-21,efb9dba,rtl,,,,,,,,register port after a reset: make check-cfg-port misses in 18 of 264 cfg_clk reset and 36 (889 ps) or 33 (833 ps) of 132 clk reset timings on release 3.0's bridge and in none on the repaired bridge (b3e3034) at 889; 833 and 3500 ps; lockstep; bench; mutants and coverage unchanged
 signoff_20_record,2026-12-21,efb9dba,6_final,26.4,0.0,7.1,0,0,21852,27042,release 3.1 record run: new layout from synthesis with the repaired bridge; make signoff --record passes after make commit-views (the first call failed only sign-off's rebuilt check on release 3.0's committed models); SIGNOFF PASS 29 in both grades; setup +82.4/+26.4 ps and hold +7.1 ps at FF; 40.77/43.42 mW; abstract byte-identical to release 3.0's
 signoff_21_release,2026-12-21,f327cee,6_final,26.4,0.0,7.1,0,0,21852,27042,release 3.1: make signoff --release from a clean clone in 15 min 39 s: SIGNOFF PASS 30 at 1.125 GHz and 30 at 1.2 GHz with the release bars; record 20 of 20 each; own checks incl. the register port; views read-back; abstract; pin table; routed top pass; final DEF and netlist equal to signoff_20's; 28 notes in each configuration; the same
+drc_02_draws,2026-12-22,f327cee,6_final,,,,,0,21852,27042,40 further draws of the drc check (--seed 1 to 40) on release 3.1's GDS from signoff_21: 0 judged markers in all 41 draws with the release run's; stock markers 21790 to 24696 in the same 14 rules; 193 of the 247 windows checked together (78.1%); of the 54 never drawn 50 lie at least half over an SRAM; 4679 s with the table and its bad cases

@@ -181,5 +181,6 @@ cells; no balance target binds.
 
 This run did not start from a clean checkout; the release run
 (signoff_21_release) does. The SRAM figures rest on typical-only views. The
-DRC draws of drc_01 were made on release 3.0's GDS; this GDS had only the
-sign-off run's draw of 50 windows.
+DRC draws of drc_01 were made on release 3.0's GDS; this run made only the
+sign-off command's draw of 50 windows, and drc_02 made 40 more on the release
+run's GDS.

@@ -79,7 +79,7 @@ each check of the sign-off command left out or estimated is listed under
 | Throughput, sustained slot | >= 0.9 layer symbols per cycle | 0.9161 | 0.9161 | bench workload (signoff_20) |
 | Fanout of datapath registers | <= 16 loads | none over 16 placed loads | same | own check; sign-off electrical |
 | Vt mix | SLVT <= 32% of cells | 18.2% | same | own check on the final DEF |
-| DRC, by the flow's KLayout deck in sign-off's drc check | no class of error beyond a stock block's | 0 judged markers in the release run's draw, which checks 50 of the die's 247 windows of 10 um. 23,302 markers lie in 14 rules that stock blocks break too and are not judged. The SRAMs are black boxes (their LEF pins only). Release 3.0's GDS had 0 judged markers in 41 draws covering 197 windows (drc_01) | same GDS | signoff_21 |
+| DRC, by the flow's KLayout deck in sign-off's drc check | no class of error beyond a stock block's | 0 judged markers in each of 41 draws. Each run checks 50 of the die's 247 windows of 10 um; the release run's draw and 40 further draws (`--seed`) checked 193 of the 247 together (78.1%). Of the 54 windows never drawn, 50 lie at least half over an SRAM. 23,302 markers in the release run's draw lie in 14 rules that stock blocks break too and are not judged. The SRAMs are black boxes (their LEF pins only) | same GDS | signoff_21, drc_02 |
 | LVS, sign-off's trace (the kit has no LVS deck) | no class of error beyond a stock block's | each cell's layout equal to its library's; the GDS's metal and vias traced to every pin, supplies too: 0 opens in 29,410 nets, 0 shorts, 489 ports labelled, every n-well at a tap. No device is extracted; the SRAMs are black boxes | same | signoff_20 |
 | Pins | release 2.0's names, directions, layers, shapes, sides and order; places by the floorplan's rule | equal; 487 signal pins at the plan's places; the abstract is release 3.0's, byte for byte | same | own abstract check (signoff_20) |
 | Cells | <= 50,000 placed | 27,042 placed; sign-off's size check counts 21,642 logic cells (buffers and ties aside) of the 50,000 planned | same | signoff_20 |
@@ -121,7 +121,7 @@ figures of the table above that come from that check.
 
 | Check | What the check left out or estimated | Figures it qualifies |
 |---|---|---|
-| drc | the deck ran on 50 of the die's 247 windows of 10 um in each run; `--seed` draws others | DRC row; the further draws in runs/drc_01_draws.rst |
+| drc | the deck ran on 50 of the die's 247 windows of 10 um in each run; `--seed` draws others | DRC row; the further draws in runs/drc_02_draws.rst |
 | drc | 23,302 markers in 14 rules that stock blocks break too are not judged | DRC row |
 | drc, lvs | the SRAMs are black boxes with no layout, taken as their LEF pins | DRC and LVS rows |
 | lvs | the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins and each cell's layout is held to its library's; no device is extracted | LVS row |
@@ -315,15 +315,13 @@ not run:
   guides against the tracks left by the supply and the SRAMs, not the
   router's own map.
 - The lockstep's netlist run is zero-delay: it shows function, not timing.
-- DRC: each sign-off run checks 50 of the die's 247 windows. Release 3.1's GDS
-  had the release run's draw, with no judged marker. Release 3.0's GDS had
-  that draw and 40 further draws, which checked 197 windows together with no
-  judged marker; the command's draws favour windows full of cells, and the 50
-  windows never checked lie at least half over an SRAM (47) or in a channel or
-  a corner beside one (runs/drc_01_draws.rst). The deck was never run on the
-  whole die, and the SRAMs are black boxes, so the inside of a memory is not
-  checked. 23,302 markers in 14 rules that stock blocks break too are not
-  judged.
+- DRC: each sign-off run checks 50 of the die's 247 windows. The release run's
+  draw and 40 further draws checked 193 windows of release 3.1's GDS together,
+  with no judged marker; the command's draws favour windows full of cells, and
+  of the 54 windows never checked, 50 lie at least half over an SRAM
+  (runs/drc_02_draws.rst). The deck was never run on the whole die, and the
+  SRAMs are black boxes, so the inside of a memory is not checked. 23,302
+  markers in 14 rules that stock blocks break too are not judged.
 - LVS extracts no device: the kit has no LVS deck, so sign-off holds each
   cell's layout to its library's and traces metal and vias to every pin.
 - Power leaves glitches out: the workload's activity comes from a simulation
