@@ -40,7 +40,8 @@ and no flat-timing step across a hierarchy.
 
 The figures of this README come from the record run signoff_20_record, which
 the release run repeated, unless a run says otherwise. The commits after
-f327cee change documents and run records only.
+f327cee change documents, run records, and the register-port bench and its
+check (a third case with both resets, run rtl_04), and no input of the layout.
 
 Release 3.1 replaces release 3.0 in the same slot: the abstract is the same
 file, byte for byte, and the Liberty models, netlist, parasitics and GDS are
