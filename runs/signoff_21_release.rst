@@ -64,3 +64,11 @@ coverage and mutants that the design's own bench gives. The README's section
 ``make own-checks-bad`` is not part of ``make signoff``. It ran in the
 working checkout on signoff_20's layout at f327cee's sources: 44 of 44 cases
 fail as they must, the two new register-port cases among them.
+
+5 CI
+====
+
+``.ci/run`` on a clean clone of fc47a2c (the release documents and the
+register-port bench with its third case) with an empty HOME: 9 passed, 0
+failed in 282 s (4 min 42 s), the register-port check among them. CI runs
+none of the DRC draws.
