@@ -147,7 +147,7 @@ check-clock-tree-%:
 	CLK_PERIOD=$* CHECK_LAYOUT=$(TREE_LAYOUT) $(CHECK_RUN) scripts/check_clock_tree.tcl \
 	  2>&1 | $(CHECK_FILTER) | tee $(REPORTS)/own_clock_tree_$*.rpt
 
-# The register port with a cfg_clk reset and a clk reset across the
+# The register port with a cfg_clk reset, a clk reset and both across the
 # acknowledge of a write, then back-to-back reads, at each grade's clk period.
 # A third run at a clk period of 3.5 ns checks the bridge's margin on the clock
 # ratio: a new request waits until four clk cycles fit in three cfg_clk

@@ -191,9 +191,21 @@ module cfg_port_tb;
     endcase
   endfunction
 
+  // At least one edge, then until an edge has sampled cfg_ack at the level
+  task automatic wait_ack(logic level, string timeout_message);
+    int waited = 0;
+
+    do begin
+      next_edge();
+      waited++;
+    end while (ack_sample !== level && waited < ACK_TIMEOUT);
+    if (ack_sample !== level) begin
+      miss(timeout_message);
+    end
+  endtask
+
   task automatic access(bit write, logic [7:0] number, logic [31:0] data, int hold, output logic [31:0] read_data);
     string name = $sformatf("%s %s", write ? "write" : "read", register_name(number));
-    int waited = 0;
 
     requests++;
     cfg_write = write;
@@ -201,26 +213,13 @@ module cfg_port_tb;
     cfg_wdata = data;
     cfg_req   = 1'b1;
 
-    do begin
-      next_edge();
-      waited++;
-    end while (ack_sample !== 1'b1 && waited < ACK_TIMEOUT);
-    if (ack_sample !== 1'b1) begin
-      miss($sformatf("%s: no acknowledge in %0d cycles", name, ACK_TIMEOUT));
-    end
+    wait_ack(1'b1, $sformatf("%s: no acknowledge in %0d cycles", name, ACK_TIMEOUT));
     read_data = rdata_sample;
 
     repeat (hold) next_edge();
     cfg_req = 1'b0;
 
-    waited = 0;
-    do begin
-      next_edge();
-      waited++;
-    end while (ack_sample !== 1'b0 && waited < ACK_TIMEOUT);
-    if (ack_sample !== 1'b0) begin
-      miss($sformatf("%s: cfg_ack still high %0d cycles after cfg_req fell", name, ACK_TIMEOUT));
-    end
+    wait_ack(1'b0, $sformatf("%s: cfg_ack still high %0d cycles after cfg_req fell", name, ACK_TIMEOUT));
   endtask
 
   task automatic write_register(logic [7:0] number, logic [31:0] data, int hold = 0);
