@@ -33,9 +33,9 @@ $(CHECKS_DIR)/reset.log: tests/reset_probe.sv $(RTL_SOURCES) $(SIM_MODELS)
 # Register port across resets
 # ------------------------------------------------------------------------------
 
-# One run per clk period in ps. A miss makes the simulator exit
-# nonzero, so the log is kept whatever the status, and its last line gives the
-# status for the check.
+# One run per clk period in ps. A miss makes the simulator exit nonzero, so the
+# log is kept whatever the status, and its last line gives the status for the
+# check.
 CFG_PORT_THREADS = 4
 
 # sim_cfg_port(file list, period in ps, log)
