@@ -387,8 +387,9 @@ smp_ready falls, one cycle after the cause, in these cases:
 
 - Either ring has fewer than 32 free words. A ring's words count as used from
   the oldest word not yet moved to the queue up to and including the word that
-  the next layer symbol fills, even while it holds no bits. Input resumes once
-  32 words are free again.
+  the next layer symbol fills, even while it holds no bits. A layer symbol's
+  words count as used from the second clk edge before their write edge. Input
+  resumes once 32 words are free again.
 - Drain hold. A TRP's backlog is the completed words in its ring that have not
   entered the queue. Drain hold starts when a TRP's backlog after a clk edge is
   4 or more words and its llrN_ready is high in the cycle that follows.
