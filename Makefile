@@ -43,6 +43,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# committed_file(commit, path): the file as that commit holds it, read from
+# version control at every run and written to the target only when its content
+# changes
+define committed_file
+	@mkdir -p $(@D)
+	git show $(1):$(2) > $@.part
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+endef
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -71,9 +80,7 @@ RELEASED_NAME = release 2.0
 RELEASED_LEF  = $(BUILD)/released_$(DESIGN_TOP).lef
 
 $(RELEASED_LEF): FORCE
-	@mkdir -p $(@D)
-	git show $(RELEASED_COMMIT):$(RELEASED_ABSTRACT) > $@.part
-	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+	$(call committed_file,$(RELEASED_COMMIT),$(RELEASED_ABSTRACT))
 
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/floorplan.tcl flow/macro_gates.tcl flow/macro_clocks.tcl flow/pdn.tcl flow/scan_swap.tcl flow/read_design.tcl
 
@@ -416,9 +423,7 @@ NARROW_ABSTRACT = views/eco1/sdm.lef
 NARROW_LEF      = $(TOP_ROUTE_DIR)/narrow_$(DESIGN_TOP).lef
 
 $(NARROW_LEF): FORCE
-	@mkdir -p $(@D)
-	git show $(NARROW_COMMIT):$(NARROW_ABSTRACT) > $@.part
-	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+	$(call committed_file,$(NARROW_COMMIT),$(NARROW_ABSTRACT))
 
 $(TOP_ROUTE_DIR)/released/top_route.def: TOP_LEF = $(NARROW_LEF)
 $(TOP_ROUTE_DIR)/released/top_route.def: $(NARROW_LEF)

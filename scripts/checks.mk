@@ -325,9 +325,7 @@ RELEASE30_COMMIT = 7bd6e6a
 BRIDGE_R30       = $(BAD)/bridge_r30
 
 $(BRIDGE_R30)/cfg_bridge.sv: FORCE
-	@mkdir -p $(@D)
-	git show $(RELEASE30_COMMIT):rtl/cfg_bridge.sv > $@.part
-	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+	$(call committed_file,$(RELEASE30_COMMIT),rtl/cfg_bridge.sv)
 
 $(BRIDGE_R30)/cfg_port.f: $(BRIDGE_R30)/cfg_bridge.sv $(RTL_SOURCES) $(SIM_MODELS) tests/cfg_port_tb.sv
 	printf '%s\n' $(filter-out rtl/cfg_bridge.sv,$(RTL_SOURCES)) $< $(SIM_MODELS) tests/cfg_port_tb.sv > $@
