@@ -53,8 +53,8 @@ def read_log(path, failures):
                 failures.append(f"{path}:{number}: unparsed end line: {line}")
                 continue
             ends.append([int(value) for value in match.groups()])
-        elif STATUS.match(line):
-            status = int(STATUS.match(line).group(1))
+        elif match := STATUS.match(line):
+            status = int(match.group(1))
 
     if not ends:
         failures.append(f"{path}: no end line, the sweep did not finish")
